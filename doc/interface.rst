@@ -9,9 +9,14 @@ Finback-RLC compensates NAND read data for neighbor-wordline interference on
 eight flash channels. For every 4 KiB column range (32,768 bitlines) of a
 channel it requests seven page reads from the channel's flash sequencer, takes
 the read data from the channel's PHY, and delivers one page of 4-bit LLRs on a
-512-bit AXI4-Stream port. This document gives everything that is seen at the
-ports of the top level ``finback_rlc`` and of the channel partition
-``rlc_channel``. All times are in cycles of the named clock.
+512-bit AXI4-Stream port. The top level ``finback_rlc`` contains eight copies
+of the channel partition ``rlc_channel``, one for each channel. This document
+gives what is seen at the ports of both levels and in the configuration
+registers. Times are in cycles of the named clock, and an edge is a rising
+edge of that clock.
+
+The output buffer depth ``LLR_BUFFER_DEPTH`` (package ``rlc_pkg``, 1 to 3)
+appears in a few rules below. It is the same in every copy of the partition.
 
 2. Top-level ports
 ==================
@@ -21,9 +26,9 @@ The ports of ``finback_rlc`` are listed below. ``N`` is the channel, 0 to 7.
 ======================  =====  =========  ========  ============================================
 Port                    Dir    Width      Clock     Description
 ======================  =====  =========  ========  ============================================
-``core_clk``            in     1          --        core clock, 1.125 GHz
+``core_clk``            in     1          clock     core clock, 1.125 GHz
 ``core_rst_n``          in     1          async     core reset, active low
-``ch_clkN``             in     1          --        PHY clock of channel N, 600 MHz
+``ch_clkN``             in     1          clock     PHY clock of channel N, 600 MHz
 ``ch_rst_nN``           in     1          async     reset of channel N's PHY side, active low
 ``rxN_data``            in     32         ch_clkN   read data beat
 ``rxN_valid``           in     1          ch_clkN   beat valid
@@ -39,7 +44,7 @@ Port                    Dir    Width      Clock     Description
 ``llr_tid``             out    3          core_clk  channel
 ``llr_tuser``           out    9          core_clk  range tag [7:0], error flag [8]
 ``llr_tready``          in     1          core_clk  beat accepted when valid and ready
-``scan_clk``            in     1          --        scan shift clock, 100 MHz
+``scan_clk``            in     1          clock     scan shift clock, 100 MHz
 ``scan_mode``           in     1          static    selects scan_clk for every clock, bypasses reset synchronizers
 ``scan_en``             in     1          scan_clk  shift enable
 ``scan_in``             in     72         scan_clk  chain inputs
@@ -48,7 +53,13 @@ Port                    Dir    Width      Clock     Description
 
 Every valid/ready port transfers at a rising edge of ``core_clk`` at which
 both valid and ready are high. A valid, once raised, stays high with stable
-data until the transfer. A ready may rise and fall at any time.
+data until the transfer. The only exception is a core reset, which lowers the
+block's own valid outputs at once (section 9.1). A ready may rise and fall at
+any time. The block's valid outputs never depend on its ready inputs in the
+same cycle, so the other side may make its ready depend on them.
+
+``rxN_valid`` has no ready. A beat is taken at every ``ch_clkN`` edge at which
+``rxN_valid`` is high.
 
 3. Command packets
 ==================
@@ -65,25 +76,70 @@ Bits         Field
 [47:0]       CONFIG: register value. START: ignored
 ===========  ====================================================================
 
-A dropped packet is accepted and has no effect. Packets with a reserved opcode,
-a channel of 8 to 14, or a START to channel 15 are dropped.
+The outcome of each combination of opcode and channel is given below. A
+dropped packet is accepted and has no effect.
 
-A CONFIG writes the staged table set of its channel (every channel for a
-broadcast). A START requests the compensation of one range on its channel.
-When a START is accepted by its channel, it takes a snapshot of that channel's
-staged set. A CONFIG therefore applies to every START of that channel that
-arrives after it, and to none that arrived before it.
+=============  ==========  ============================================================
+Opcode         Channel     Outcome
+=============  ==========  ============================================================
+1 (START)      0 to 7      requests the compensation of one range on that channel
+1 (START)      8 to 15     dropped
+2 (CONFIG)     0 to 7      writes one register of that channel's staged set (section 4)
+2 (CONFIG)     15          writes that register of every channel's staged set
+2 (CONFIG)     8 to 14     dropped
+0, 3 to 15     any         dropped
+=============  ==========  ============================================================
 
-A channel holds one active range and at most one pending START. A START that
-arrives while its channel already has a pending START waits until the active
-range has released, and every later packet, for any channel, waits behind it.
-``cmd_ready`` falls while packets wait.
+The range tag is carried unchanged to the range's requests and page. Tags
+need not be unique.
+
+3.1 Order of packets
+--------------------
+
+Packets for one channel take effect in the order in which they were accepted
+on ``cmd_data``. A broadcast CONFIG counts as one packet for every channel and
+takes its place in each channel's order. The order in which packets for
+different channels take effect is free, because nothing at the ports depends
+on it apart from the arbitration of sections 6 and 7.
+
+When a START is taken by its channel, it takes a snapshot of that channel's
+staged set, as written by every earlier packet for that channel. The range
+uses that snapshot for its requests and its LLR mapping, whatever is written
+later. A channel holds one active range and at most one pending START. A START
+that finds both occupied waits, ahead of every later packet for its channel,
+until the pending START becomes active. Packets for other channels may still
+be delivered while it waits, until the buffers in front of it are full, and
+``cmd_ready`` is then low until the START is taken. How many packets are
+accepted behind a waiting START is not specified.
+
+The cases in which packets meet on one channel are listed below, with their
+outcome.
+
+=====================================================  ================================================================
+Case                                                   Outcome
+=====================================================  ================================================================
+CONFIG, then START                                     the START uses the new value
+START, then CONFIG                                     the START keeps its snapshot; the CONFIG applies to later STARTs
+CONFIG while a START is pending or waiting             the pending or waiting START keeps its snapshot
+two CONFIGs to one register                            the later value is kept
+START to an idle channel                               the range becomes active at once
+START while a range is active, none pending            the START becomes pending
+START while a range is active and a START is pending   the START waits (above)
+STARTs in consecutive cycles                           each is taken in order and gets its own page
+START while the channel's reset is seen                an erasure page (section 8)
+=====================================================  ================================================================
+
+A pending START becomes active when the last word of the previous range has
+entered that channel's output buffer, at which point at most
+``LLR_BUFFER_DEPTH`` beats of the previous page remain to be sent. Its
+snapshot then becomes the active set.
 
 4. Configuration registers
 ==========================
 
-Each channel has the registers below. A write to an index not listed is
-dropped. Every register is cleared by the core reset.
+Each channel has the staged registers below, written by CONFIG packets.
+There is no read path. The offset sets can be observed in the requests of a
+range (section 6). A write to an index not listed is accepted and dropped.
 
 =======  ==================  ===========================================================
 Index    Register            Value bits
@@ -92,6 +148,12 @@ Index    Register            Value bits
 7        remap table         [2e+1:2e]: group for neighbor pattern e = {n2, n1, n0}
 8        LLR table           [4e+3:4e]: LLR for e = {hard bit, group[1:0]}
 =======  ==================  ===========================================================
+
+Value bits above a register's width (remap [47:16], LLR [47:32]) are ignored.
+Every register is cleared by the core reset and kept through a channel reset.
+After a core reset, every offset is 0, every pattern maps to group 0 and every
+LLR is 0, so a START with no CONFIG before it gives a normal page of zero LLRs
+with the error flag clear.
 
 5. Range processing
 ===================
@@ -108,15 +170,20 @@ For every bitline, with ``nk`` its bit in read k:
 * the LLR is ``llr[{h, g}]``.
 
 The tables are those of the range's snapshot. The page carries the LLR of
-bitline ``128w + i`` in ``llr_tdata[4i+3:4i]`` of beat ``w``.
+bitline ``128w + i`` in ``llr_tdata[4i+3:4i]`` of beat ``w``. The reference
+model in ``model/rlc_model.py`` computes this function, and the vectors in
+``tests/cases`` were generated from it.
 
 6. Offset requests
 ==================
 
 Each channel requests every read of its range itself, read 0 when the range
 becomes active, and read k+1 once the last beat of read k has reached the
-core side. A channel has at most one read outstanding. The request fields are
-listed below.
+core side. A read is outstanding from the edge at which its request is
+accepted on ``req_data`` to its 1,024th beat at the PHY port. A channel has
+at most one read outstanding, and a range requests exactly seven reads, in
+order, unless it is aborted (section 9.2). The request fields are listed
+below.
 
 ===========  ===============================================
 Bits         Field
@@ -129,7 +196,9 @@ Bits         Field
 ===========  ===============================================
 
 Requests of different channels are granted round-robin, one request for each
-grant. The order between channels is otherwise free.
+grant, so a waiting request is passed by at most seven requests of other
+channels. The order between channels is otherwise free, and after a core
+reset the first grant may go to any channel.
 
 7. LLR stream
 =============
@@ -140,25 +209,38 @@ A page is 256 beats in word order 0 to 255, with ``llr_tlast`` on beat 255,
 clear on every beat of any other page.
 
 The pages of one channel leave in the order of their STARTs. Pages of
-different channels never interleave: the arbiter grants one channel for a
+different channels never interleave. The arbiter grants one channel for a
 whole page, round-robin among the channels that have a page ready, starting
-after the channel granted last. With ``llr_tready`` held high, a page leaves in
-256 consecutive cycles once its first beat is out.
+after the channel granted last, so a ready page waits for at most seven other
+pages. After a core reset the first grant may go to any channel. The stream
+may pause between beats of a page after ``llr_tready`` has been low. With
+``llr_tready`` held high, a page leaves in 256 consecutive cycles once its
+first beat is out.
 
 An erasure page has every LLR zero and ``llr_tuser[8]`` set.
 
 8. Errors and erasure pages
 ===========================
 
-* A range aborted by a channel reset (section 9) releases an erasure page.
+Three events are errors. Their outcomes are listed below.
+
+* A range aborted by a channel reset (section 9.2) releases an erasure page.
 * A START accepted while its channel's reset is seen in the core domain, or a
   pending START that becomes active while it is seen, releases an erasure page
   and requests no reads.
-* A beat that arrives while no read is outstanding on its channel is dropped.
-  The error flag is then set on the next page of that channel whose release
-  begins after the beat has reached the core domain (at most 8 core cycles
-  after the beat's ``ch_clk`` edge). Unexpected beats during a core reset are
-  dropped without a flag.
+* A beat that arrives while no read is outstanding on its channel (a stray
+  beat) is dropped. It does not count toward the framing of any later read.
+  It is recorded in the core domain at most 8 core cycles after its
+  ``ch_clk`` edge, and sets the error flag on the next page of that channel
+  whose release begins after it is recorded. Stray beats recorded before one
+  release begins flag that one page.
+
+A range's release begins when its last merge is written, which is after the
+last beat of its read 6 has reached the core domain. An erasure page's
+release begins when its range is aborted or its START is answered. A stray
+beat sent while its channel has no active range and no pending START
+therefore flags the page of that channel's next START. Stray beats during a
+core reset or during the channel's own reset are dropped without a flag.
 
 Every accepted START gets exactly one page, unless a core reset intervenes.
 
@@ -167,10 +249,29 @@ Every accepted START gets exactly one page, unless a core reset intervenes.
 
 Each reset is synchronized on both edges by two flip-flops of the clock that
 it resets, in the top and in every partition. The logic behind a port enters
-reset, and the port stops accepting and offering transfers, at the same edge:
-the second ``core_clk`` edge after ``core_rst_n`` is sampled low. Each reset is
-also passed, from its own domain's synchronized copy, into the other domain
-of its partition.
+reset, and the port stops accepting and offering transfers, at the same edge.
+For ``core_rst_n`` sampled low by the synchronizer at edge s, the sequence is
+as follows.
+
+======  =================================================================
+Edge    Event
+======  =================================================================
+s       first synchronizer flip-flop samples ``core_rst_n`` low
+s+1     synchronized reset asserted; a transfer at this edge still counts
+s+2     logic takes its reset values; no port transfers from this edge on
+======  =================================================================
+
+A transfer taken at edge s+1 is cleared with the rest of the state. Release
+follows the same pattern. For ``core_rst_n`` sampled high at edge r, the
+logic runs again from edge r+2, and ``cmd_ready`` rises within 4 cycles of
+``core_rst_n`` rising. ``ch_rst_nN`` behaves alike in ``ch_clkN``.
+
+Each reset is also passed into the other domain of its partition, taken from
+its own domain's synchronized copy through two flip-flops of the other clock.
+The other domain therefore sees a reset from at most 3 cycles of the home
+clock plus 3 cycles of its own clock after the pin falls, until at most the
+same time after the pin rises. This interval is the crossing window used
+below.
 
 9.1 Core reset alone
 --------------------
@@ -178,29 +279,60 @@ of its partition.
 * Every range, pending START, staged set and queued packet, request and LLR
   beat is cleared. No page is sent for a range that was active or pending.
 * ``cmd_ready``, ``req_valid`` and ``llr_tvalid`` are low from the edge at which
-  the core logic enters reset until it leaves it.
+  the core logic enters reset until it leaves it. A request that was offered
+  is withdrawn, and a page in progress ends without ``llr_tlast``.
 * The PHY sides drop read data. A read in flight when the reset is seen on the
-  PHY side, or whose first beat arrives during the reset, is discarded to its
-  1,024th beat by the PHY side's framing, also after the reset ends.
+  PHY side, or a read accepted before the reset whose first beat arrives
+  during it, is discarded to its 1,024th beat by the PHY side's framing, also
+  after the reset ends.
+* A beat that arrives during the reset, when no read was outstanding as the
+  reset began, is dropped without a flag and starts no framing.
 * After the reset ends, the first transfer on every port is accepted and
-  processed normally. ``cmd_ready`` rises within 4 cycles of ``core_rst_n``
-  rising.
+  processed normally.
 
 9.2 Channel reset alone
 -----------------------
 
-* The PHY side of the channel and its FIFO are cleared, and read data is
-  dropped while the reset lasts.
-* The active range is aborted if its last merge has not been written: it
-  requests no more reads, and releases an erasure page. A range already in
-  release completes normally with its own data.
-* Requests of that channel still queued in the top and not yet offered on
-  ``req_data`` are deleted. A request already offered stays offered until it
-  is accepted.
-* Other channels are not affected.
+* The PHY side of the channel and its FIFO are cleared, the framing count is
+  cleared, and read data is dropped while the reset lasts.
+* The active range is aborted if its last merge has not been written when
+  the reset is seen in the core domain. It requests no more reads and
+  releases an erasure page with its own tag. A range already in release
+  completes normally with its own data and its error flag clear, unless a
+  stray beat flagged it. A range whose last merge is written within the
+  crossing window after ``ch_rst_nN`` falls may end either way.
+* A START accepted while the reset is seen in the core domain, and a pending
+  START that becomes active while it is seen, are answered with an erasure
+  page and request no reads.
+* Requests of that channel still queued in the top, and not yet offered on
+  ``req_data``, are deleted while the reset is seen in the core domain. A
+  request already offered stays offered until it is accepted.
+* Other channels, the configuration registers and the order of that
+  channel's pages are not affected.
+
+9.3 Both resets
+---------------
+
+When ``core_rst_n`` and ``ch_rst_nN`` are asserted together, the outcome is
+that of the core reset, and channel N's framing count is cleared as by its
+own reset, so no read in flight is discarded after the resets end.
+
+9.4 First access after a reset
+------------------------------
+
+After a core reset, a START accepted in the first cycle in which
+``cmd_ready`` is high is processed normally. A beat with no read outstanding
+that arrives within the crossing window after ``core_rst_n`` rises is dropped,
+with or without a flag, and one that arrives after the window is a stray
+beat. After a channel reset, a START accepted within the crossing window
+after ``ch_rst_nN`` rises gets either an erasure page or a normal page, and a
+START accepted after the window gets a normal page. It gets exactly one page
+in either case.
 
 10. Integration requirements
 ============================
+
+The block relies on its surroundings for the rules below.
 
 * ``ch_rst_nN`` must be asserted together with the reset of channel N's PHY and
   flash sequencer, so that no read requested before it is delivered after it.
@@ -210,24 +342,31 @@ of its partition.
   every read whose first beat has not reached the PHY port before
   ``core_rst_n`` rises is cancelled. A read already started is delivered to its
   end and discarded by the block.
+* The controller must not execute a request that was withdrawn by a core
+  reset without being accepted, and the LLR decoder must discard a page that
+  a core reset ended without ``llr_tlast``.
 * Each reset must be held low for at least 16 ``core_clk`` cycles and 8 cycles
   of the channel's ``ch_clk``, with both clocks running.
 * The first beat of a read must arrive no sooner than 8 ``ch_clk`` cycles after
-  its request has been accepted on ``req_data``.
+  its request has been accepted on ``req_data``, and no beat may arrive while
+  no read is outstanding.
 * ``scan_mode`` is static in functional operation and held low.
 
 11. Partition ports
 ===================
 
 The ports of ``rlc_channel`` carry the top's names without the channel number.
-Every output comes from a register.
+Every output comes from a register. Every input goes straight to a register,
+except ``gb_rdata`` and ``mb_rdata``, which feed the merge and LLR logic, and
+the ready inputs, which qualify a transfer in the same cycle. The ports are
+listed below.
 
 ======================  =====  =====  ========  =====================================================
 Port                    Dir    Width  Clock     Description
 ======================  =====  =====  ========  =====================================================
-``core_clk``            in     1      --        core clock (after the top's scan mux)
+``core_clk``            in     1      clock     core clock (after the top's scan mux)
 ``core_rst_n``          in     1      async     core reset pin
-``ch_clk``              in     1      --        PHY clock (after the top's scan mux)
+``ch_clk``              in     1      clock     PHY clock (after the top's scan mux)
 ``ch_rst_n``            in     1      async     channel reset pin
 ``rx_data``             in     32     ch_clk    read data beat
 ``rx_valid``            in     1      ch_clk    beat valid
@@ -255,10 +394,17 @@ Port                    Dir    Width  Clock     Description
 ``mb_rdata``            in     128    core_clk  merged-bit read register
 ``mb_rcap``             out    1      core_clk  merged read register capture enable
 ``scan_mode``           in     1      static    bypasses the reset synchronizers
-``scan_en``             in     1      --        shift enable
-``scan_in``             in     8      --        chain inputs
-``scan_out``            out    8      --        chain outputs
+``scan_en``             in     1      scan_clk  shift enable
+``scan_in``             in     8      scan_clk  chain inputs
+``scan_out``            out    8      scan_clk  chain outputs
 ======================  =====  =====  ========  =====================================================
+
+Sections 3 to 9 apply at the partition with these differences. The top's
+decoder delivers only START and CONFIG packets for this channel, with a
+broadcast CONFIG delivered to every partition. The top inserts the channel
+into ``req_data[63:61]`` and ``llr_tid``. The partition synchronizes both of
+its resets itself, so its ports close as in section 9 by its own
+synchronizers, which may differ from the top's by one cycle.
 
 12. Macro buses
 ===============
@@ -266,9 +412,8 @@ Port                    Dir    Width  Clock     Description
 The partition drives each SRAM's address, chip enable, write enable and write
 data directly from its registers. The top captures the SRAM's read data in a
 register beside the macro, clocked when ``gb_rcap`` (``mb_rcap``) was high in
-the cycle before the edge, and holds it otherwise.
-
-For one word, with the access issued at edge t:
+the cycle before the edge, and holds it otherwise. The events for one word,
+with the access issued at edge t, are given below.
 
 ======  ===============================================================
 Edge    Event
@@ -282,9 +427,16 @@ t+4     SRAM writes
 
 Neighbor read 0 writes the group buffer at t+3 without a read. Reads 1 and 2
 read and write the group buffer. Each re-read reads the group buffer and reads
-and writes the merged-bit buffer. Release reads both buffers at one address a
-cycle with ``ce`` held high, and holds the address and, one cycle later, the
-read registers while the output buffer is full (``rcap`` low).
+and writes the merged-bit buffer. Words arrive at most one every 4 cycles, so
+the next read reaches an SRAM at t+5 at the earliest and a read never meets a
+write in the same cycle. Two words of a range that share an address
+are 256 words apart.
+
+Release reads both buffers at one address a cycle with ``ce`` held high and
+``we`` low. When the partition stalls at an edge (Finback-RLC specification,
+section 5), the address is held at that edge and ``rcap`` is low in the
+following cycle, so the read registers hold their word at the next edge. No
+word is skipped or read twice into the output buffer.
 
 13. Scan
 ========

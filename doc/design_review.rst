@@ -1,0 +1,178 @@
+===========================
+Finback-RLC design review
+===========================
+
+The design review of the plan worked concrete cases through it and reported
+the fourteen faults R1 to R14 below, each with its failing case. A second
+reading of the plan found R15 to R19. The fixes are in the Finback-RLC
+specification and the Finback-RLC interface specification. The last column
+names the test or run that covers each row and its state when this table was
+last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One registered stall held both the address and the read registers. A
+       stall at cycle 12 only wrote 9, 10, 12, 12, 13 into the output
+       buffer, losing word 11 without a flag.
+     - critical
+     - The stall is decided before the address register and holds it at
+       once. A registered copy holds the read registers and the buffer write
+       one edge later.
+     - release model tests (pass); ``backpressure_random``,
+       ``backpressure_toggle``, ``workload`` (not yet run)
+   * - R2
+     - A CONFIG written while START B was pending was copied by B when it
+       became active, and the last words of the previous range were mapped
+       with B's table.
+     - major
+     - A START takes a snapshot when it is accepted. The pending set becomes
+       active only when the previous range's last word is in the output
+       buffer.
+     - ``config_ordering`` (not yet run)
+   * - R3
+     - A second START in the next cycle reached a full pending slot before
+       the registered ready could fall. Registered ready inputs would have
+       sent every LLR beat twice.
+     - major
+     - Every receiver between the levels has a two-entry skid buffer, and
+       ready inputs qualify a transfer in the same cycle.
+     - ``back_to_back``, ``backpressure_random``, ``backpressure_toggle``
+       (not yet run)
+   * - R4
+     - The kit's SRAM models OR the write data into the word and start
+       unknown, so a bitline once in group 3 stays in group 3.
+     - major
+     - The project's own word-replacing models are used in every simulation
+       and named in the sign-off macro entries.
+     - every bench run, ``workload`` with several ranges per channel,
+       gate-level runs (not yet run)
+   * - R5
+     - With all seven reads requested at START, reads delivered after a
+       reset were merged into the next range, and a read's tail after a core
+       reset became the next range's read 0.
+     - critical
+     - One read outstanding per channel, 1,024-beat framing on the PHY
+       side, discard of a read in flight after a core reset, and channel
+       reset asserted with the PHY and sequencer reset.
+     - ``core_reset``, ``channel_reset`` (not yet run)
+   * - R6
+     - A reset of one FIFO side alone left its pointers disagreeing. Six
+       stale beats were popped after a core reset, and a Gray step changed
+       two bits after a channel reset.
+     - major
+     - Each reset is passed into the other domain, either reset clears both
+       pointer pairs, and the FIFO stays disabled until both sides are out
+       of reset.
+     - ``core_reset``, ``channel_reset``, ``reset_phase`` (not yet run)
+   * - R7
+     - A channel reset during release gave a partly flagged page or two
+       pages for one START. A START during a held channel reset never
+       finished and in the end stalled the common command port.
+     - major
+     - Only a range whose last merge is not written is aborted. A START
+       accepted while the reset is seen gets an erasure page and requests no
+       reads.
+     - ``channel_reset`` (not yet run)
+   * - R8
+     - The reset synchronizer delayed assertion, so ``cmd_ready`` stayed high
+       for up to three cycles after ``core_rst_n`` fell and a packet taken
+       then was lost.
+     - minor
+     - Superseded by R17. Every port closes at the edge at which its logic
+       enters reset, and a packet taken before that edge is cleared with
+       every other queued packet, which the controller expects of a reset.
+     - ``reset_phase`` (not yet run)
+   * - R9
+     - Partitions 78 um wide on a 90 um pitch with 72 um columns left 18 um
+       between columns and a 22 um register channel, over the 12 um limit.
+     - critical
+     - Partitions 1.5 times as tall as wide (about 56 x 84 um) with 62 um
+       columns standing on a 68 um pitch.
+     - floorplan check in CI, the top's global route (not yet run)
+   * - R10
+     - 300 ps to the partition pins, read registers 40 ps late and SRAM pins
+       100 ps early put read registers at 620 ps with derate and spread the
+       sinks over 140 ps.
+     - major
+     - 270 ps to the pins and 250 ps inside, SRAM pins about 60 ps early,
+       read registers 0 to 20 ps late, 100 ps over all sinks.
+     - the flat clock script after clock tree synthesis, flat hold at ff
+       (not yet run)
+   * - R11
+     - About 650 nets leave each partition's east edge, while a 12 um
+       channel holds about 578 after the global-route adjustment, and
+       partition 7 had 6 um to the die edge.
+     - major
+     - At least 12 um east of partition 7, buses over the macros on M5 and
+       M7, and a third of M6 kept free over every partition.
+     - the top's global route, the partition's M6 track check (not yet run)
+   * - R12
+     - Each macro's Liberty charges 1.345 pJ on every clock edge, about
+       3 mW ungated, above the 2.5 and 1.5 mW in the IR plan.
+     - minor
+     - Each SRAM wrapper gates the macro clock with its chip enable, and the
+       stated macro powers are added to the Liberty power.
+     - power and ir checks of the top's sign-off run (not yet run)
+   * - R13
+     - 2,700 scan flops and 22,000 other cells need about 2,700 um2, so a
+       78 x 52 um partition would start at 66% utilization.
+     - minor
+     - The outline is set from the first synthesis with scan flops, first
+       estimated at 56 x 84 um.
+     - the first synthesis's cell count and area, floorplan check (not yet
+       run)
+   * - R14
+     - A ready input takes 180 to 340 ps against the 150 ps budgeted, and
+       the read-data budget assumed an SLVT clock-to-output.
+     - minor
+     - 350 ps for the ready inputs, 280 ps for the read data, and the LLR
+       chain taken as up to 500 um.
+     - flat timing (not yet run)
+   * - R15
+     - A core reset between a read request and its first beat let the read
+       arrive after the reset as if it were the next range's read, shifting
+       every later read by one.
+     - critical
+     - The sequencers cancel unstarted reads on a core reset (integration
+       requirement). The PHY side frames a read whose first beat arrives
+       during the reset and discards it.
+     - ``core_reset`` (not yet run)
+   * - R16
+     - A request queued in the top survived its channel's reset, and its
+       data reached the next range on that channel as stale read data.
+     - critical
+     - The top deletes queued requests of that channel that are not yet
+       offered. An offered request is accepted and discarded by the
+       controller (integration requirement).
+     - ``channel_reset`` (not yet run)
+   * - R17
+     - Asynchronous reset assertion stopped logic that was still running,
+       leaving a half-aborted range and valids that fell at arbitrary times.
+     - major
+     - Both edges of every reset pass two flip-flops of the receiving clock,
+       and the port gates use that output. This replaces the asynchronous
+       assertion of R8.
+     - ``reset_phase``, the sign-off crossings check (not yet run)
+   * - R18
+     - A pending START that became active while its channel was held in
+       reset requested reads that never arrived, so the channel hung.
+     - major
+     - The reset is checked when a pending START becomes active, and such a
+       START is answered with an erasure page.
+     - ``channel_reset`` (not yet run)
+   * - R19
+     - A stray PHY beat was counted as the start of a read, so a later core
+       reset discarded the beats of a valid read.
+     - major
+     - A beat with no read outstanding is not counted, and the count is
+       cleared while no read is outstanding, except during a core reset and
+       its discard.
+     - ``stray_data`` (not yet run)

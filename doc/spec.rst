@@ -1,0 +1,551 @@
+===========================
+Finback-RLC specification
+===========================
+
+1. Design
+=========
+
+Finback-RLC is the neighbor-wordline read-level compensator of an enterprise
+SSD controller. It serves eight NAND flash channels and delivers a 4-bit LLR
+for every bitline of a 4 KiB column range. The design is built in the ASAP7
+kit at a 1.125 GHz core clock, in two levels. The channel partition
+``rlc_channel`` serves one channel and is hardened once and placed eight times
+(``u_channel0`` to ``u_channel7``). The top ``finback_rlc`` contains the eight
+partitions, the sixteen SRAMs with their read registers, the command decoder,
+the offset-request arbiter and the LLR arbiter. The controller's 16 channels
+use two such blocks.
+
+The behaviour at the ports and registers is specified in the Finback-RLC
+interface specification, which is binding where it is more precise than this
+document. The main figures of the design are listed below.
+
+===============================  ==========================================
+Figure                           Value
+===============================  ==========================================
+Core clock                       1.125 GHz (888.9 ps)
+PHY clocks                       8 x 600 MHz (1,666.7 ps), asynchronous
+Range                            32,768 bitlines, 256 words of 128
+Reads per range                  7 of 1,024 beats of 32 bits
+LLR port                         512 bits, one word of 128 LLRs a beat
+SRAMs                            8 x 256x256 and 8 x 256x128, at the top
+Instances (estimate)             25,000 per partition, 17,000 at the top
+Cells planned (specification)    50,000 per partition, 34,000 at the top
+===============================  ==========================================
+
+2. Range processing
+===================
+
+A partition requests every read of a range itself and keeps at most one read
+outstanding, requesting the next when the last beat of the previous one has
+arrived. No read data can therefore arrive that the partition has not asked
+for, the PHY port needs no back-pressure, and a reset can leave at most one
+read in flight. The PHY side frames reads by counting 1,024 beats. Words
+arrive in address order 0 to 255 within every read.
+
+A range passes through the phases below.
+
+===================  =================================  ===================================================
+Phase                Trigger                            Work per word
+===================  =================================  ===================================================
+Idle                 a START is active                  the START's snapshot of the tables becomes the active set
+Requests             range active                       read k+1 is requested when the last beat of read k has arrived
+Neighbor read 0      words of read 0                    the group field of each bitline is written to ``{0, n0}``
+Neighbor read 1      words of read 1                    the group field is read and rewritten to ``{n1, n0}``
+Neighbor read 2      words of read 2                    the group field is read and rewritten to ``remap[{n2, n1, n0}]``
+Re-read g            words of read 3+g                  the merged bit is rewritten to the re-read bit where the group is g
+Release              last merge of read 6 written       both buffers are read at one word a cycle and mapped to LLRs
+===================  =================================  ===================================================
+
+The remap table has 8 entries of 2 bits and the LLR table 8 entries of 4 bits.
+The seven offset sets hold six signed 8-bit read-level offsets each, so a set
+of tables is 384 bits. Each partition holds three sets: the staged set written
+by CONFIG packets, the pending set taken by a pending START, and the active
+set of the range in progress. A START takes a snapshot of the staged set when
+it is accepted. The pending set becomes active when the previous range's last
+word has entered the output buffer, so the last words of a range are never
+mapped with the next range's table.
+
+3. Data rates
+=============
+
+A PHY delivers one 32-bit beat per ``ch_clk`` cycle, so a 128-bit word takes
+4 x 1,666.7 ps = 6.67 ns, or 7.5 core cycles. The core side pops one beat
+per cycle from the crossing FIFO and merges a word every 4 cycles at most,
+which is the read-modify-write schedule of section 4. The core side therefore
+drains the FIFO 1.9 times faster than the PHY fills it. The read side sees
+the write pointer about 3 core cycles (about 1.6 beats) after a write, so no
+more than about 3 of the FIFO's 8 entries are ever occupied (an estimate),
+and the write side never finds it full.
+
+The time taken by one range follows from these rates, as listed below.
+
+==============================  ==============================  ==============
+Quantity                        Derivation                      Value
+==============================  ==============================  ==============
+One read at the PHY port        1,024 x 1,666.7 ps              1.71 us
+Read data of a range            7 reads                         11.9 us
+Release of one page             256 core cycles                 0.23 us
+LLR port share of 8 channels    8 x 0.23 us in 11.9 us          15% at most
+Longest wait for the LLR grant  7 pages x 256 cycles            1.6 us
+==============================  ==============================  ==============
+
+The sequencer's latency for each request adds to the range time and is
+outside the block. The LLR port is idle most of the time, but a page that
+waits for the grant also holds back its channel's next range, which starts
+only after the release.
+
+4. Memories and the read-modify-write schedule
+==============================================
+
+Each channel has the two single-port SRAMs below, instantiated at the top
+through wrappers. Both macros are 84 um tall.
+
+==================  ======================  ======================  ============  ============
+Buffer              Macro                   Wrapper                 Contents      Size (um)
+==================  ======================  ======================  ============  ============
+Group buffer        ``fakeram7_256x256``    ``rlc_sram_256x256``    2 bits x 128  33.25 x 84
+Merged-bit buffer   ``fakeram_256x128``     ``rlc_sram_256x128``    1 bit x 128   16.72 x 84
+==================  ======================  ======================  ============  ============
+
+Each wrapper gates the macro's clock with its chip enable, because the macro's
+Liberty charges 1.345 pJ on every clock edge (about 3 mW at 1.125 GHz
+ungated). The read data is registered in the top beside each macro, in the
+register banks ``rlc_read_register``. The partition drives the macro inputs
+directly from its own registers and receives the registered read data, and
+no other stage is placed on these buses.
+
+The kit's behavioral models of these macros OR the write data into the stored
+word, so the project uses its own word-replacing models in every simulation
+and names them in the macro entries of its sign-off configurations. Memory
+contents are unknown at power-up. Read 0 writes every group field without
+reading it, and every merged bit is written in its group's re-read before
+release, so no unknown value reaches an output.
+
+The schedule of one word is given in the interface specification, section
+12. The partition issues the access at edge t, the SRAM reads the word at
+t+1, the top read register captures it at t+2, the partition registers the
+new word at t+3, and the SRAM writes it at t+4.
+
+The turnaround from issue to write is 4 core cycles, within the 6 that the
+specification allows, and leaves the buses without added stages. The read and
+the write of one word reach the SRAM 3 edges apart. The packer forms at most
+one word every 4 cycles, so the next read is issued at t+4 at the earliest and
+reaches the SRAM at t+5, one edge after the write. Read and write slots
+therefore never collide and no bypass is needed. Two words of a range that
+share an address are 256 words apart, so a read never meets a pending write to
+its own address. The first release read is issued after the last merge has
+been written, and the next range's first write comes after the last release
+read.
+
+5. Release pipeline and output buffer
+=====================================
+
+During release the partition reads both buffers at one address a cycle. The
+read data reaches the top register two edges after issue, the partition maps
+it to 128 LLRs, and the 512-bit word is written into the output buffer one
+edge later. The output buffer depth ``LLR_BUFFER_DEPTH`` is the design's
+sizing parameter, 2 words as planned and 1 to 3 accepted. It is a constant of
+the package ``rlc_pkg`` and is never overridden at an instance.
+
+Back-pressure freezes the pipeline instead of dropping words. The SRAM stage
+is never frozen, because its chip enable stays high through the release and
+the macro reads the address register's word at every edge. The stall is
+therefore decided in the cycle before the address register, by the rule
+below.
+
+* With ``occ`` the output buffer occupancy in the cycle before edge e,
+  ``occ_next = occ + write(e) - pop(e)``, where ``pop(e)`` comes from the
+  ready input in the same cycle.
+* ``stall(e) = occ_next + 1 > LLR_BUFFER_DEPTH`` holds the address register at
+  edge e. The chip enable stays high, so the SRAM reads the same word again.
+* A registered copy of the stall holds the top read registers (``rcap`` low)
+  and suppresses the output buffer write one edge later. The held word is
+  written one edge after that.
+
+With a stall at edge e only, and address x in the address register, the
+output buffer receives the words below. No word is lost or repeated.
+
+======  ==========================
+Edge    Output buffer write
+======  ==========================
+e       word x-2
+e+1     none
+e+2     word x-1
+e+3     word x
+======  ==========================
+
+The release rate at each depth, with the decoder always ready, follows from
+the rule. At depth 1 a write makes ``occ_next`` 1, which stalls the next
+address, so a word leaves every second cycle. At depth 2 the occupancy stays
+at 1 with a write and a pop at every edge, and no stall is raised. The cycle
+model ``model/release_model.py`` gives the figures below, counted from the
+first to the last beat of a page inclusive.
+
+=======  ===================  =======================  =======================
+Depth    Words a cycle        First to last beat       Port time a page
+=======  ===================  =======================  =======================
+1        1/2                  511 cycles               512 cycles
+2        1                    256 cycles               256 cycles
+3        1                    256 cycles               256 cycles
+=======  ===================  =======================  =======================
+
+Depth 1 does not meet the release target of 256 cycles. Depth 3 adds about
+520 flip-flops for each partition, and its gain is that a one-cycle drop of
+ready raises no stall. Depth 2 is the planned value. With ready toggling
+every cycle, every depth gives 511 cycles.
+
+6. Top
+======
+
+The command decoder takes 64-bit packets through a two-entry skid buffer and
+delivers them over one common 57-bit bus with a valid for each partition. A
+packet leaves the decoder once every partition that it addresses has taken
+it into its skid buffer. A START that waits in a partition therefore holds
+back the common bus only when a further packet for that partition finds the
+skid buffer full.
+
+Every valid/ready interface between the levels transfers at an edge where
+both valid and ready are high. Each receiver has a two-entry skid buffer, so
+its ready comes from a register and a transfer sent in the cycle after ready
+falls is still taken. A ready input qualifies the transfer in the same cycle
+and is not registered first.
+
+The request arbiter grants the eight partitions round-robin, one request per
+grant, and inserts the channel number into ``req_data[63:61]``.
+
+The LLR arbiter grants one partition for a whole page, round-robin among the
+partitions with a page ready, and holds the grant until ``llr_tlast``. It is
+built as a distributed AND-OR chain. Each column gates its partition's bus
+with its grant and ORs it into a 512-bit bus that runs east-west toward the
+port, so no more than 512 wires cross any point of the die. A two-entry skid
+buffer at the port makes the ready into the partitions a register output.
+
+7. Clocks, resets and modes
+===========================
+
+The design has the clocks below. The SDC clock names are those in the table,
+and the mode names are ``func`` and ``shift``.
+
+========================  ============  =======================  ===================================  ======
+Clock                     Period        Setup / hold uncert.     Sinks                                Mode
+========================  ============  =======================  ===================================  ======
+``core_clk``              888.9 ps      27 / 8 ps                top and partition cores, SRAMs       func
+``ch_clk0``-``ch_clk7``   1,666.7 ps    50 / 8 ps                one partition's PHY side each        func
+``scan_clk``              10 ns         200 / 8 ps               every tree                           shift
+========================  ============  =======================  ===================================  ======
+
+Clock multiplexers at the top, behind the wrapper ``rlc_clock_mux``, select
+``scan_clk`` for ``core_clk`` and for each ``ch_clk`` when ``scan_mode`` is
+high. In a partition the ``shift`` mode defines ``scan_clk`` on both its
+``core_clk`` and ``ch_clk`` pins. The crossings between ``core_clk`` and
+``ch_clkN`` use a Gray-pointer asynchronous FIFO of 8 entries of 32 bits and
+two-flop synchronizers behind the wrapper ``rlc_sync``. They are bounded by
+``set_max_delay -ignore_clock_latency`` of one core period with the hold
+check cut, and never by clock groups.
+
+7.1 Resets
+----------
+
+Each domain has its own reset, ``core_rst_n`` and ``ch_rst_n0`` to
+``ch_rst_n7``. The flip-flops use synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. Both edges of every reset pass through two
+flip-flops of the clock that it resets, in the top and in every partition,
+behind the wrapper ``rlc_reset_sync``. The synchronizers are kept off the scan
+chains and are bypassed by ``scan_mode``. The ports are gated by the same
+synchronized reset, so a port closes at the edge at which the logic behind it
+enters reset. Asynchronous assertion was rejected because it would stop ports while
+the logic behind them was still running. Each reset is also passed into the
+other domain of its partition, taken from the home domain's synchronized
+reset. Either reset clears both pointer pairs of that channel's FIFO, and
+writes and reads stay disabled until both sides are out of reset.
+
+What a reset of one domain alone does is summarized below. The port-level
+rules are in the interface specification, section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Own domain
+     - Other domain
+   * - ``core_rst_n``
+     - clears every range, pending START, staged set and queue, and closes
+       the command, request and LLR ports
+     - each PHY side drops data, and discards to its 1,024th beat a read in
+       flight or one accepted before the reset whose first beat arrives
+       during it
+   * - ``ch_rst_nN``
+     - clears channel N's PHY side, FIFO and framing count
+     - aborts the channel's range unless its last merge is written, answers
+       STARTs with an erasure page and deletes queued requests
+
+Two hazards follow from the crossings. The PHY side must learn of a request
+accepted one cycle before a core reset, so the record of an accepted request
+is not cleared by the core reset on its way to the PHY side. The framing
+count of a PHY side is cleared while no read is outstanding, except during a
+core reset and the discard that follows it, and a beat that arrives with no
+read outstanding is not counted. Otherwise a stray beat would make a later
+core reset discard a valid read.
+
+7.2 Scan
+--------
+
+Full scan uses ASAP7 ``SDFHx1`` flops, swapped in after synthesis and
+stitched after placement. Clock gates are ASAP7 ``ICGx*`` cells behind the
+wrapper ``rlc_clock_gate``, with the test enable on ``scan_en``. They gate the
+read registers, the output buffer, the packer, the write-data registers and
+the configuration registers. The chains are listed below.
+
+================  ========  =============================  ===============================  ===================
+Level             Chains    Ports                          Contents                         Flops a chain (est.)
+================  ========  =============================  ===============================  ===================
+Partition c       8         ``scan_in/out[8c+7:8c]``       chains 0-6 ``core_clk``,         about 340
+                                                           chain 7 ``ch_clk`` flops
+Top               8         ``scan_in/out[71:64]``         read registers, skid buffers,    about 590
+                                                           decoder and arbiters
+================  ========  =============================  ===============================  ===================
+
+No chain changes clock domain, and none may exceed 800 flops. The top's
+estimate is dominated by the read registers (8 x 384 flops) and the LLR port
+skid buffer (2 x 522 flops).
+
+8. Clock tree plan
+==================
+
+``core_clk`` must reach every register of both levels within 600 ps at the
+slow corner with its 5% late derate, and with 100 ps of skew across all
+sinks, SRAM clock pins included. The budget is 270 ps from the port to the
+partition clock pins and 250 ps inside a partition. The top tree is scheduled
+as the sink groups below.
+
+========================  ===================  ========================
+Sink group                Target (ss)          With 5% late derate
+========================  ===================  ========================
+Partition flops           500 to 540 ps        525 to 567 ps
+SRAM clock pins           450 to 470 ps        473 to 494 ps
+Read registers            520 to 540 ps        546 to 567 ps
+Other top registers       500 to 540 ps        525 to 567 ps
+========================  ===================  ========================
+
+The nominal partition flop, at 270 + 250 = 520 ps, reaches 546 ps with the
+derate, which leaves about 50 ps for the difference between a partition's
+timing views and its routed layout. The latest sink reaches 567 ps. The sinks
+span from about 450 to 540 ps, 90 ps in all. The partition flops of all eight
+copies lie within 40 ps of each other.
+
+The SRAM clock pins are clocked about 60 ps before the partition flops. That
+covers most of the macro's 50 ps hold requirement (55 ps with the 10% derate
+of a typical-only view) on the partition's address and write data. The read
+registers are clocked 0 to 20 ps after the partition flops, so data launched
+from them does not race the partition's later capture clock at the fast
+corner. The partition's internal insertion is taken from its timing views,
+and the project's own script measures skew and insertion flat across both
+levels.
+
+``ch_clk`` must reach its registers within 350 ps with 80 ps of skew. The PHY
+port budget counts from the clock edge at the pin, because the PHY launches
+the data on the same ``ch_clk`` that enters the block. The insertion to the
+receive registers is therefore paid in hold on ``rx_data``, and the receive
+registers are placed at the south edge on a short branch (section 9).
+
+9. Ports and budgets
+====================
+
+The top's port budgets are the specification's. They count from the mean
+clock arrival at the port registers, except the PHY budget, which counts from
+the clock at the pin. The time left inside the block, after the budget and
+the setup uncertainty, is derived below.
+
+=================  ======================  ==================================================
+Interface          Budget                  Left inside the block
+=================  ======================  ==================================================
+PHY receive        input 580 ps, min 40    1,037 ps plus the receive-register insertion
+Command            445 ps both ways        417 ps
+Offset request     445 ps both ways        417 ps
+LLR stream         output 400 ps, hold 20  462 ps; outputs stable 28 ps after the clock
+=================  ======================  ==================================================
+
+On ``rx_data`` the hold check compares the 40 ps minimum input delay plus the
+data path with the receive-register insertion plus 8 ps, so every picosecond
+of that insertion beyond 32 ps must be matched by delay on the data path at
+the fast corner. A short branch keeps those hold buffers small against the
+10% hold-buffer limit.
+
+The first partition budgets are below. Flat timing across both levels is the
+judge, and the budgets are revised from it.
+
+==================================  =======  =================================================  ======
+Partition ports                     Budget   Basis                                              Margin
+==================================  =======  =================================================  ======
+``gb_*``, ``mb_*`` outputs          350 ps   top route 150, SRAM setup 55, SRAM clock 60 early  85 ps
+``gb_rdata``, ``mb_rdata``          280 ps   clock-to-output 90, route 150, clock offset 20     20 ps
+``llr_*``, ``req_*``, ``cmd_*``     450 ps   the top's chain or decoder across up to 500 um     n/a
+``llr_tready``, ``req_ready``       350 ps   a top register, one gate and 500 um: 180 to 340    10 ps
+==================================  =======  =================================================  ======
+
+The SRAM setup of 55 ps is the model's 50 ps with the 10% derate for a
+typical-only view. After these budgets and the 27 ps uncertainty a partition
+keeps 512 ps for its output paths and its ready qualification, and 582 ps for
+the merge and LLR logic behind the read data.
+
+The partition's pins are counted below against its edges.
+
+=========  =======  ==========================================  ===============================
+Edge       Length   Pins                                        Tracks
+=========  =======  ==========================================  ===============================
+North      56 um    ``gb_*`` 523, ``mb_*`` 267, ``core_clk``     1,166 on M5, 68% used
+East       84 um    ``cmd_*`` 59, ``req_*`` 61, ``llr_*`` 524,   1,750 on M4, 37% used
+                    ``core_rst_n``
+South      56 um    PHY receive 35, test 18                     ample
+=========  =======  ==========================================  ===============================
+
+10. Floorplan
+=============
+
+10.1 Partition
+--------------
+
+The partition is a rectangle 1.5 times as tall as it is wide, sized for 57%
+utilization at the first synthesis with scan flops. About 2,700 um2 of cells
+are expected (about 2,700 scan flops and 22,000 other cells), which gives
+4,740 um2 or about 56 x 84 um. The height then equals that of the SRAMs, so
+each partition and its column line up. The outline is set from the first
+synthesis. The partition routes on M1 to M6 and uses at most two thirds of
+the M6 tracks, leaving about 437 of its 1,312 M6 tracks to the top's
+neighboring buses. Its grid ends on M6 straps, which are its power pins.
+
+10.2 Top
+--------
+
+The top is laid out by the data flow, from the PHY at the south edge to the
+decoder at the north. No channel between partitions and macros is wider than
+12 um. The eight partitions stand in a row along the south edge in channel
+order, all in R0, 12 um apart, with at least 12 um between partition 7 and
+the east edge for its buses. Above each partition stands its column, given
+below from west to east.
+
+=========================  ==========  ===========  ======================================
+Column element             Width       Height       Placement
+=========================  ==========  ===========  ======================================
+Group buffer               33.25 um    84 um        flipped (MY), pins facing east
+Register channel           12 um       84 um        both read-register banks
+Merged-bit buffer          16.72 um    84 um        R0, pins facing west
+Column                     62 um       84 um        on the partition pitch of 68 um
+=========================  ==========  ===========  ======================================
+
+The pinless backs of neighboring columns face each other across a gap of
+about 6 um. The short rows of the register channel get their tap cells by
+script. The partition's macro-bus pins sit on its north edge around the
+register channel, and the buses reach the SRAM pins over the macros on M5 to
+M7. The command, request and LLR buses, about 650 nets, leave the partition's
+east edge into the 12 um channel and run north over the macros on M5 and M7.
+The channel alone gives 770 vertical tracks, about 578 after the global-route
+adjustment, so the buses also use the tracks over the macros. The AND-OR
+chains run east-west over the SRAM row on M6, where 512 wires take 33 um of
+the 84 um row. Each column's gating cells sit in its register channel or at
+the column's top. The north band holds the skid buffers, the decoder and the
+arbiter heads at the port. M7 is the top's highest signal layer, and M8 and
+M9 carry power only.
+
+The die outline follows from this, as derived below.
+
+============  ==========================================  ============
+Dimension     Derivation                                  Value
+============  ==========================================  ============
+Width         8 x 56 + 7 x 12 = 532 um, plus margins      about 560 um
+Height        84 partitions + 84 SRAMs + north band       about 210 um
+Partitions    8 x 4,700 um2                               37,600 um2
+SRAMs         8 x (2,793 + 1,404) um2                     33,600 um2
+Top cells     17,000 instances                            2,500 um2
+============  ==========================================  ============
+
+11. Power
+=========
+
+The partitions' grid runs M1 rails to M5 and M6 straps. The top's grid joins
+them from M7 and carries M8 and M9 over the whole die, with M5 straps over the
+SRAMs down to their M4 pins. The block is fed at points along its M9 straps
+at a 50 um pitch. The static IR drop is divided between the levels, since
+their drops add, as listed below.
+
+=====================  ============  =================
+Level                  Share         At 0.63 V
+=====================  ============  =================
+Partition              1%            6.3 mV
+Top                    2%            12.6 mV
+Total                  3%            18.9 mV
+=====================  ============  =================
+
+The IR analysis adds 2.5 mW for each 256x256 macro and 1.5 mW for each
+256x128 macro to the macros' Liberty power, 32 mW for the sixteen.
+
+12. Verification and sign-off
+=============================
+
+The reference model in ``model/`` computes a page from the tables and the
+seven reads, the erasure page and the request words of a range, and its cycle
+model checks the release stall rule. The vectors in ``tests/cases`` come from
+it with a fixed seed. The self-checking bench ``tb/finback_rlc_tb.sv`` drives
+all eight channels and scores every LLR word against its own model written
+from the specifications. The partition is tested where it stands, by the
+top's bench. The bench runs are listed below.
+
+=========================  ================================================================
+Run                        Case
+=========================  ================================================================
+``workload``               sustained ranges on all channels; prints ``FIGURE release_cycles``
+``vectors``                the generated ranges of ``tests/cases``
+``backpressure_random``    ``llr_tready`` and ``req_ready`` random
+``backpressure_toggle``    ``llr_tready`` and ``req_ready`` toggling every cycle
+``config_ordering``        CONFIG between and during ranges, broadcast CONFIG
+``back_to_back``           STARTs and CONFIGs to one channel in consecutive cycles
+``core_reset``             core reset in mid-traffic, during release and with a read arriving
+``channel_reset``          channel reset in mid-traffic and during release, START during reset
+``stray_data``             PHY beats with no read outstanding
+``reset_phase``            each reset at every phase of its crossing, and an access in the
+                           first cycle after it ends
+=========================  ================================================================
+
+Synthesis is OpenROAD-flow-scripts at the slow corner, followed by the
+project's own Tcl stages. Those stages define the corners below, as in
+"Multi-corner timing analysis", section "Defining corners", with their own
+Liberty and extracted parasitics.
+
+========  ===============  ===========  ================================
+Corner    Conditions       Parasitics   Use
+========  ===============  ===========  ================================
+``ss``    0.63 V, 100 C    max RC       setup and hold, sign-off
+``tt``    0.70 V, 25 C     typical      hold, setup for information
+``ff``    0.77 V, 0 C      min RC       hold, sign-off
+========  ===============  ===========  ================================
+
+The SRAM models have a typical view only, so figures on SRAM paths are
+estimates at every corner. Hold buffers must stay under 10% of the
+standard-cell area at each level and in total, and SLVT cells under 25% of
+the instances. The project's own scripts cover a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, flat timing and clock skew across both levels, and the
+floorplan and scan targets. The constraints are split as in "ICC II 4 timing
+setup (MCMM)" into mode-specific, corner-specific, scenario-specific and
+global constraints, each kept in its own file. Each stage saves a database.
+The partition is built first, its views are written one corner per session,
+and the top is built on them.
+
+13. Figures to be measured at the first synthesis
+=================================================
+
+The figures below are estimates until the first synthesis with scan flops.
+They are to be measured at the first synthesis and entered here.
+
+===============================  ============  =============
+Figure                           Estimate      Measured
+===============================  ============  =============
+Partition cells                  25,000        to be measured
+Partition flops                  2,700         to be measured
+Partition cell area              2,700 um2     to be measured
+Partition outline                56 x 84 um    to be measured
+Top cells                        17,000        to be measured
+Top flops                        4,700         to be measured
+``LLR_BUFFER_DEPTH``             2             to be measured
+===============================  ============  =============
