@@ -532,20 +532,30 @@ global constraints, each kept in its own file. Each stage saves a database.
 The partition is built first, its views are written one corner per session,
 and the top is built on them.
 
-13. Figures to be measured at the first synthesis
-=================================================
+13. Sizes at the first synthesis
+================================
 
-The figures below are estimates until the first synthesis with scan flops.
-They are to be measured at the first synthesis and entered here.
+The first synthesis of both levels (OpenROAD-flow-scripts, slow corner,
+before scan swap, taps and repair buffers) gave the figures below. The
+partition was synthesized at both candidate depths, and the depth nearer the
+planned 25,000 partition instances was chosen. The outline follows from the
+cell area with every flop taken as an ``SDFHx1`` at 57% utilization.
 
-===============================  ============  =============
-Figure                           Estimate      Measured
-===============================  ============  =============
-Partition cells                  25,000        to be measured
-Partition flops                  2,700         to be measured
-Partition cell area              2,700 um2     to be measured
-Partition outline                56 x 84 um    to be measured
-Top cells                        17,000        to be measured
-Top flops                        4,700         to be measured
-``LLR_BUFFER_DEPTH``             2             to be measured
-===============================  ============  =============
+===============================  ============  =============  =============
+Figure                           Estimate      Depth 2        Depth 3
+===============================  ============  =============  =============
+Partition cells                  25,000        21,957         23,649
+Partition flops                  2,700         3,414          3,937
+Partition cell area              2,700 um2     2,631 um2      2,875 um2
+Partition area with scan flops   --            2,880 um2      3,162 um2
+Partition outline at 57%         56 x 84 um    58.0 x 87.0    60.8 x 91.2 um
+Top cells                        17,000        18,670         18,670
+Top flops                        --            4,488          4,488
+Top cell area                    2,500 um2     2,650 um2      2,650 um2
+===============================  ============  =============  =============
+
+``LLR_BUFFER_DEPTH`` is set to 3. The partition is about 5 um wider than the
+plan's outline. The columns keep their 62 um, so the partitions' pitch and the
+gap between the backs of neighboring columns grow by the same amount (to
+about 11 um, still within the 12 um channel limit), and the die grows to
+about 595 um wide. The outline is taken from the placed partition's views.

@@ -6,7 +6,7 @@
 package rlc_pkg;
 
   // Sizing parameter
-  localparam int LLR_BUFFER_DEPTH = 2;
+  localparam int LLR_BUFFER_DEPTH = 3;
 
   // Range geometry
   localparam int CHANNELS       = 8;

@@ -1,0 +1,99 @@
+{
+  "top": "rlc_channel",
+  "files": [
+    "rtl/rlc_pkg.sv",
+    "rtl/rlc_sync.sv",
+    "rtl/rlc_reset_sync.sv",
+    "rtl/rlc_clock_gate.sv",
+    "rtl/rlc_skid.sv",
+    "rtl/rlc_async_fifo.sv",
+    "rtl/rlc_phy_rx.sv",
+    "rtl/rlc_rx_path.sv",
+    "rtl/rlc_table_sets.sv",
+    "rtl/rlc_range_ctrl.sv",
+    "rtl/rlc_request.sv",
+    "rtl/rlc_packer.sv",
+    "rtl/rlc_group_update.sv",
+    "rtl/rlc_merge.sv",
+    "rtl/rlc_llr_map.sv",
+    "rtl/rlc_out_buffer.sv",
+    "rtl/rlc_buffer_ctrl.sv",
+    "rtl/rlc_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888888,
+      "target_ns": 0.888888
+    },
+    {
+      "port": "ch_clk",
+      "period_ns": 1.666666,
+      "target_ns": 1.666666
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ch_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "finback_rlc_tb",
+    "files": [
+      "rtl/rlc_clock_mux.sv",
+      "rtl/rlc_read_register.sv",
+      "rtl/rlc_sram_256x256.sv",
+      "rtl/rlc_sram_256x128.sv",
+      "rtl/rlc_cmd_decoder.sv",
+      "rtl/rlc_req_arbiter.sv",
+      "rtl/rlc_llr_link.sv",
+      "rtl/rlc_llr_arbiter.sv",
+      "rtl/finback_rlc.sv",
+      "tb/finback_rlc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vec_tables.hex",
+      "tests/cases/vec_reads.hex",
+      "tests/cases/vec_llr.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure_random",
+      "+test=backpressure_toggle",
+      "+test=config_ordering",
+      "+test=back_to_back",
+      "+test=core_reset",
+      "+test=channel_reset",
+      "+test=stray_data",
+      "+test=reset_phase",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rlc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rlc_channel/config.mk",
+    "sdc": []
+  },
+  "goal": {
+    "figure": "bench_release_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
