@@ -9,7 +9,7 @@ module rlc_phy_rx
   input  logic                 ch_clk,
   input  logic                 channel_reset,
   input  logic                 core_reset,
-  input  logic                 read_outstanding,
+  input  logic                 request_toggle,
   input  logic [BEAT_BITS-1:0] rx_data,
   input  logic                 rx_valid,
   output logic                 push_valid,
@@ -21,16 +21,16 @@ module rlc_phy_rx
   localparam int COUNT_BITS = 10;
 
   logic                  beat_valid;
+  logic                  request_seen_toggle;
+  logic                  read_armed;
+  logic                  request_before_reset;
   logic [COUNT_BITS-1:0] beat_count;
-  logic [COUNT_BITS-1:0] beat_count_next;
   logic                  discarding;
-  logic                  read_expected;
 
-  logic                  frame_idle;
+  logic                  new_request;
   logic                  frame_open;
   logic                  frame_last;
   logic                  frame_start;
-  logic                  discard_start;
   logic                  stray_beat;
   logic                  overflow;
 
@@ -44,47 +44,61 @@ module rlc_phy_rx
   always_ff @(posedge ch_clk)
     push_data <= rx_data;
 
-  // Beat classification
-  assign frame_idle    = !read_outstanding && !core_reset && !discarding;
-  assign frame_open    = beat_count != '0 && !frame_idle;
-  assign frame_last    = beat_count == COUNT_BITS'(BEATS_PER_READ - 1);
-  assign frame_start   = beat_valid && !frame_open && !core_reset && read_outstanding;
-  assign discard_start = beat_valid && !frame_open && core_reset && read_expected;
-  assign stray_beat    = beat_valid && !frame_open && !core_reset && !read_outstanding;
-  assign push_valid    = frame_start || (beat_valid && frame_open && !discarding && !core_reset);
-  assign overflow      = push_valid && !push_ready;
+  // Request arming
+  always_ff @(posedge ch_clk)
+    request_seen_toggle <= request_toggle;
 
-  always_comb begin
-    beat_count_next = beat_count;
-    if (beat_valid && frame_open)
-      beat_count_next = beat_count + 1'b1;
-    else if (frame_start || discard_start)
-      beat_count_next = COUNT_BITS'(1);
-    else if (frame_idle)
-      beat_count_next = '0;
-  end
+  assign new_request = request_toggle != request_seen_toggle;
+
+  // The channel reset cancels the read, so a request seen during it arms
+  // nothing.
+  always_ff @(posedge ch_clk)
+    if (channel_reset)
+      read_armed <= 1'b0;
+    else if (new_request)
+      read_armed <= 1'b1;
+    else if (frame_start)
+      read_armed <= 1'b0;
+
+  // A read still armed when the core reset is seen was requested before it,
+  // so its frame is discarded. A request after the reset arms a normal frame
+  // in its place.
+  always_ff @(posedge ch_clk)
+    if (channel_reset)
+      request_before_reset <= 1'b0;
+    else if (new_request)
+      request_before_reset <= core_reset;
+    else if (frame_start)
+      request_before_reset <= 1'b0;
+    else if (core_reset && read_armed)
+      request_before_reset <= 1'b1;
+
+  // Beat classification
+  assign frame_open  = beat_count != '0;
+  assign frame_last  = beat_count == COUNT_BITS'(BEATS_PER_READ - 1);
+  assign frame_start = beat_valid && !frame_open && read_armed;
+  assign stray_beat  = beat_valid && !frame_open && !read_armed && !core_reset;
+  assign push_valid  = !core_reset && ((frame_start && !request_before_reset) || (beat_valid && frame_open && !discarding));
+  assign overflow    = push_valid && !push_ready;
 
   // Framing state
   always_ff @(posedge ch_clk)
     if (channel_reset) begin
-      beat_count    <= '0;
-      discarding    <= 1'b0;
-      read_expected <= 1'b0;
-      stray_toggle  <= 1'b0;
+      beat_count   <= '0;
+      discarding   <= 1'b0;
+      stray_toggle <= 1'b0;
     end else begin
-      beat_count <= beat_count_next;
+      if (frame_start)
+        beat_count <= COUNT_BITS'(1);
+      else if (beat_valid && frame_open)
+        beat_count <= beat_count + 1'b1;
 
-      if (beat_valid && frame_open && frame_last)
+      if (frame_start)
+        discarding <= core_reset || request_before_reset;
+      else if (beat_valid && frame_open && frame_last)
         discarding <= 1'b0;
-      else if (discard_start || (core_reset && frame_open))
+      else if (core_reset && frame_open)
         discarding <= 1'b1;
-
-      // Frozen while the core reset is seen, so it tells whether a read was
-      // awaiting its first beat when the reset arrived.
-      if (discard_start)
-        read_expected <= 1'b0;
-      else if (!core_reset)
-        read_expected <= read_outstanding && beat_count_next == '0;
 
       if (stray_beat || overflow)
         stray_toggle <= !stray_toggle;

@@ -27,7 +27,9 @@ module rlc_rx_path
   logic                 ch_core_reset_synced;
   logic                 core_channel_reset_synced;
   logic                 read_outstanding_delayed;
-  logic                 ch_read_outstanding;
+  logic                 read_request;
+  logic                 request_toggle;
+  logic                 ch_request_toggle;
   logic                 push_valid;
   logic                 push_ready;
   logic [BEAT_BITS-1:0] push_data;
@@ -53,9 +55,6 @@ module rlc_rx_path
     .reset_out  (ch_channel_reset)
   );
 
-  // Each reset enters the other domain from its own synchronized copy, so
-  // the PHY side sees the core reset no later than the fall of
-  // read_outstanding that it causes.
   rlc_sync #(.WIDTH(1)) u_rst_sync_core_to_channel (
     .clk      (ch_clk),
     .async_in (core_reset),
@@ -72,19 +71,30 @@ module rlc_rx_path
   assign channel_reset = scan_mode ? ch_channel_reset : core_channel_reset_synced;
 
   // --------------------------------------------------------------------------
-  // Read-outstanding crossing
+  // Read-request crossing
   // --------------------------------------------------------------------------
 
-  // No reset here on purpose. The extra stage makes the fall caused by a
-  // core reset leave the core domain two cycles after core_reset rises,
-  // more than one ch_clk period, so it can never overtake the reset.
+  // A request one or two cycles before a core reset makes read_outstanding
+  // pulse too briefly to be sampled in ch_clk, so each request flips a
+  // toggle instead. Requests rise at least three cycles apart, longer than a
+  // ch_clk period, so the PHY side sees every flip.
   always_ff @(posedge core_clk)
     read_outstanding_delayed <= read_outstanding;
 
-  rlc_sync #(.WIDTH(1)) u_read_outstanding_sync (
+  assign read_request = read_outstanding && !read_outstanding_delayed;
+
+  // Clear the toggle only while both resets are seen. Either reset alone
+  // would make the clear look like a request on the PHY side.
+  always_ff @(posedge core_clk)
+    if (core_reset && channel_reset)
+      request_toggle <= 1'b0;
+    else if (read_request)
+      request_toggle <= !request_toggle;
+
+  rlc_sync #(.WIDTH(1)) u_request_sync (
     .clk      (ch_clk),
-    .async_in (read_outstanding_delayed),
-    .sync_out (ch_read_outstanding)
+    .async_in (request_toggle),
+    .sync_out (ch_request_toggle)
   );
 
   // --------------------------------------------------------------------------
@@ -95,7 +105,7 @@ module rlc_rx_path
     .ch_clk           (ch_clk),
     .channel_reset    (ch_channel_reset),
     .core_reset       (ch_core_reset),
-    .read_outstanding (ch_read_outstanding),
+    .request_toggle   (ch_request_toggle),
     .rx_data          (rx_data),
     .rx_valid         (rx_valid),
     .push_valid       (push_valid),
