@@ -228,8 +228,11 @@ Three events are errors. Their outcomes are listed below.
 * A START accepted while its channel's reset is seen in the core domain, or a
   pending START that becomes active while it is seen, releases an erasure page
   and requests no reads.
-* A beat that arrives while no read is outstanding on its channel (a stray
-  beat) is dropped. It does not count toward the framing of any later read.
+* Every request that a channel sends arms exactly one frame of 1,024 beats on
+  its PHY side. A beat that arrives at a frame boundary with no frame armed
+  (a stray beat) is dropped. It does not count toward the framing of any
+  later read. A beat that follows the 1,024th beat of a read is therefore a
+  stray beat even while the core side still counts that read as outstanding.
   It is recorded in the core domain at most 8 core cycles after its
   ``ch_clk`` edge, and sets the error flag on the next page of that channel
   whose release begins after it is recorded. Stray beats recorded before one
@@ -283,8 +286,11 @@ below.
   is withdrawn, and a page in progress ends without ``llr_tlast``.
 * The PHY sides drop read data. A read in flight when the reset is seen on the
   PHY side, or a read accepted before the reset whose first beat arrives
-  during it, is discarded to its 1,024th beat by the PHY side's framing, also
-  after the reset ends.
+  during it or after it, before the channel's next request, is discarded to
+  its 1,024th beat by the PHY side's framing, also after the reset ends. If
+  the sequencer cancelled such a read, its frame stays armed until the
+  channel's next request, and a stray beat in that interval starts a
+  1,024-beat discard without a flag.
 * A beat that arrives during the reset, when no read was outstanding as the
   reset began, is dropped without a flag and starts no framing.
 * After the reset ends, the first transfer on every port is accepted and
@@ -348,8 +354,9 @@ The block relies on its surroundings for the rules below.
 * Each reset must be held low for at least 16 ``core_clk`` cycles and 8 cycles
   of the channel's ``ch_clk``, with both clocks running.
 * The first beat of a read must arrive no sooner than 8 ``ch_clk`` cycles after
-  its request has been accepted on ``req_data``, and no beat may arrive while
-  no read is outstanding.
+  its request has been accepted on ``req_data``, because the PHY side needs
+  one core cycle and up to 4 ``ch_clk`` cycles to arm the read's frame. No
+  beat may arrive while no read is outstanding.
 * ``scan_mode`` is static in functional operation and held low.
 
 11. Partition ports

@@ -280,13 +280,17 @@ rules are in the interface specification, section 9.
      - aborts the channel's range unless its last merge is written, answers
        STARTs with an erasure page and deletes queued requests
 
-Two hazards follow from the crossings. The PHY side must learn of a request
-accepted one cycle before a core reset, so the record of an accepted request
-is not cleared by the core reset on its way to the PHY side. The framing
-count of a PHY side is cleared while no read is outstanding, except during a
-core reset and the discard that follows it, and a beat that arrives with no
-read outstanding is not counted. Otherwise a stray beat would make a later
-core reset discard a valid read.
+The PHY side frames reads by a request toggle. Each request that the core
+side sends flips a toggle register, which is synchronized into ``ch_clk``;
+each change arms exactly one frame, and a beat at a frame boundary with
+nothing armed is a stray beat, dropped and not counted. The toggle is cleared
+only while both resets are seen, so neither reset alone looks like a request.
+This settles two hazards. A request accepted one or two cycles before a core
+reset arms its frame even though the core's record of it is cleared at once,
+so a read whose first beat arrives during or after the reset is discarded to
+its 1,024th beat instead of being framed as the next range's read 0. A stray
+beat never starts a frame, so it cannot leave the count mid-frame for a later
+core reset to misread.
 
 7.2 Scan
 --------
