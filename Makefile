@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Implementation targets of Finback-RLC
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+OPENROAD  := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: FORCE
+FORCE:
+
+# A stage reruns when the content of its inputs changes, not their dates. The
+# stamp file is rewritten only when the hashes differ, so make sees a new date
+# exactly then. The inputs are also prerequisites, so that an earlier stage
+# is brought up to date first.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ============================================================================
+# Channel partition
+# ============================================================================
+
+CHANNEL      := build/rlc_channel
+CHANNEL_ORFS := $(abspath $(CHANNEL)/orfs)
+CHANNEL_FLOW := flow/rlc_channel
+CHANNEL_SDC  := constraints/rlc_channel
+
+CHANNEL_SYNTH_SDC := $(CHANNEL_SDC)/mode_func.sdc $(CHANNEL_SDC)/corner_ocv.sdc \
+                     $(CHANNEL_SDC)/drivers.sdc $(CHANNEL_SDC)/interface_func.sdc
+CHANNEL_RTL       := $(shell sed -n 's|^ *\(rlc_[a-z0-9_]*\.sv\).*|rtl/\1|p' $(CHANNEL_FLOW)/config.mk)
+CHANNEL_RESULTS   := $(CHANNEL_ORFS)/results/asap7/rlc_channel/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# DFFHQx4, which has no scan twin.
+CHANNEL_ORFS_ARGS := -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(CHANNEL_FLOW)/config.mk) \
+  WORK_HOME=$(CHANNEL_ORFS) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
+
+.PHONY: synth-channel floorplan-channel pdn-channel place-channel abstract-channel
+
+# Synthesis
+$(eval $(call content_stamp,$(CHANNEL)/stamps/synth.sha,$(CHANNEL_RTL) $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/config.mk))
+
+$(CHANNEL)/1_synth.odb: $(CHANNEL)/stamps/synth.sha
+	@mkdir -p $(CHANNEL)/logs
+	cat $(CHANNEL_SYNTH_SDC) > $(CHANNEL)/synth.sdc
+	$(MAKE) $(CHANNEL_ORFS_ARGS) clean_synth
+	TMPDIR=/tmp $(MAKE) $(CHANNEL_ORFS_ARGS) synth > $(CHANNEL)/logs/1_synth.log 2>&1
+	cp $(CHANNEL_RESULTS)/1_synth.odb $@
+	cp $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL)/1_synth.v
+
+synth-channel: $(CHANNEL)/1_synth.odb
+
+# Floorplan with the scan swap
+$(eval $(call content_stamp,$(CHANNEL)/stamps/floorplan.sha,$(CHANNEL)/1_synth.odb $(CHANNEL_FLOW)/floorplan.tcl $(CHANNEL_FLOW)/scan_swap.tcl))
+
+$(CHANNEL)/2_floorplan.odb: $(CHANNEL)/stamps/floorplan.sha
+	@mkdir -p $(CHANNEL)/logs
+	$(OPENROAD) $(CHANNEL_FLOW)/floorplan.tcl > $(CHANNEL)/logs/2_floorplan.log 2>&1
+
+floorplan-channel: $(CHANNEL)/2_floorplan.odb
+
+# Power grid
+$(eval $(call content_stamp,$(CHANNEL)/stamps/pdn.sha,$(CHANNEL)/2_floorplan.odb $(CHANNEL_FLOW)/pdn.tcl))
+
+$(CHANNEL)/3_pdn.odb: $(CHANNEL)/stamps/pdn.sha
+	$(OPENROAD) $(CHANNEL_FLOW)/pdn.tcl > $(CHANNEL)/logs/3_pdn.log 2>&1
+
+pdn-channel: $(CHANNEL)/3_pdn.odb
+
+# Global placement, then the scan stitch, repair and legalization
+$(eval $(call content_stamp,$(CHANNEL)/stamps/global_place.sha,$(CHANNEL)/3_pdn.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/global_place.tcl))
+
+$(CHANNEL)/4_1_global_place.odb: $(CHANNEL)/stamps/global_place.sha
+	$(OPENROAD) $(CHANNEL_FLOW)/global_place.tcl > $(CHANNEL)/logs/4_1_global_place.log 2>&1
+
+$(eval $(call content_stamp,$(CHANNEL)/stamps/place.sha,$(CHANNEL)/4_1_global_place.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/place.tcl $(CHANNEL_FLOW)/scan_stitch.tcl))
+
+$(CHANNEL)/4_place.odb: $(CHANNEL)/stamps/place.sha
+	$(OPENROAD) $(CHANNEL_FLOW)/place.tcl > $(CHANNEL)/logs/4_place.log 2>&1
+
+place-channel: $(CHANNEL)/4_place.odb
+
+# Abstract views for the top, one corner a session
+CHANNEL_ABSTRACT        := $(CHANNEL)/abstract
+CHANNEL_ABSTRACT_SOURCE ?= $(CHANNEL)/4_place.odb
+CHANNEL_VIEW_FILES      := $(CHANNEL_ABSTRACT)/rlc_channel.lef \
+                           $(foreach corner,ss tt ff,$(CHANNEL_ABSTRACT)/rlc_channel_$(corner).lib)
+
+$(eval $(call content_stamp,$(CHANNEL)/stamps/abstract.sha,$(CHANNEL_ABSTRACT_SOURCE) $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/abstract.tcl))
+
+$(CHANNEL_VIEW_FILES) &: $(CHANNEL)/stamps/abstract.sha
+	@mkdir -p $(CHANNEL_ABSTRACT)
+	for corner in ss tt ff; do \
+	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
+	    $(OPENROAD) $(CHANNEL_FLOW)/abstract.tcl > $(CHANNEL)/logs/5_abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+abstract-channel: $(CHANNEL_VIEW_FILES)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check-floorplan check-floorplan-channel
+
+check-floorplan-channel: $(CHANNEL)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan_channel.tcl
+
+check-floorplan: check-floorplan-channel $(if $(wildcard flow/finback_rlc.mk),check-floorplan-top)
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+-include flow/finback_rlc.mk

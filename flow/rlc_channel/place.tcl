@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Scan stitching, repair and legalization
+# ----------------------------------------------------------------------------
+
+source flow/rlc_channel/corners.tcl
+read_db build/rlc_channel/4_1_global_place.odb
+
+file mkdir build/rlc_channel/reports
+
+# ============================================================================
+# Constraints and parasitics
+# ============================================================================
+
+foreach sdc {mode_func corner_ocv drivers interface_func} {
+  read_sdc constraints/rlc_channel/$sdc.sdc
+}
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# The clock tree will run on M5, well below the platform's clock wire
+# resistance.
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The kit's list plus DFFHQx4, which has no scan twin. Scan flops and clock
+# gates are placed by the flow, never by repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Stitching follows the global placement, so the repair below sees the scan
+# nets. It runs in a session of its own after global placement, because the
+# resizer keeps pins from the timing-driven placement that the removal of
+# the tie cells would leave dangling (ORD-2018 in repair_design).
+source flow/rlc_channel/scan_stitch.tcl
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+
+set slow [sta::find_scene ss]
+set wns  [expr {1e12 * [sta::worst_slack_scene $slow max]}]
+set tns  [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}]
+
+report_checks -path_delay max -scenes ss -group_path_count 5 -format end \
+  > build/rlc_channel/reports/4_place_timing.txt
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 \
+  >> build/rlc_channel/reports/4_place_timing.txt
+
+set worst_paths [open build/rlc_channel/reports/4_place_worst.txt w]
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 5 -sort_by_slack] {
+  puts $worst_paths [format "%-60s %-60s %8.1f" \
+    [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+close $worst_paths
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cells 0
+set taps  0
+set slvt  0
+set area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    incr taps
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+set summary [open build/rlc_channel/reports/4_place_summary.txt w]
+puts $summary [format "cells        %d (plus %d taps)" $cells $taps]
+puts $summary [format "cell area    %.1f um2" $area]
+puts $summary [format "utilization  %.1f%%" [expr {100 * $area / $core_area}]]
+puts $summary [format "SLVT         %d cells, %.1f%% of cells" $slvt [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "WNS (ss)     %.1f ps" $wns]
+puts $summary [format "TNS (ss)     %.1f ps" $tns]
+close $summary
+
+set summary [open build/rlc_channel/reports/4_place_summary.txt]
+puts [read $summary]
+close $summary
+
+# ============================================================================
+# Save
+# ============================================================================
+
+write_db build/rlc_channel/4_place.odb
