@@ -78,7 +78,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -158,7 +158,8 @@
   "model": "model/rlc_model.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rlc_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,7 +20,14 @@ module finback_rlc_tb;
   localparam int MAX_FAILURES   = 10;
   localparam int VECTOR_RANGES  = 8;
 
+  // Command port stall behind a waiting START. The stall may end while the
+  // last beats of the page before it are still in the output buffers.
+  localparam int MAX_PACKETS_BEHIND = 8;
+  localparam int STALL_CYCLES       = 100;
+  localparam int RELEASE_TAIL       = 8;
+
   localparam realtime CHANNEL_PERIOD = 1.666667;
+  localparam realtime SCAN_PERIOD    = 10.0;
 
   // A channel reset reaches the partition's core logic through two ch_clk and
   // two core_clk flops, and a START spends a few cycles in the top on its way
@@ -30,7 +37,8 @@ module finback_rlc_tb;
 
   // Event sources of the clock scheduler
   localparam int CORE    = CHANNELS;
-  localparam int SOURCES = CHANNELS + 1;
+  localparam int SCAN    = CHANNELS + 1;
+  localparam int SOURCES = CHANNELS + 2;
 
   // Page outcomes
   localparam int ANY     = 0;
@@ -681,7 +689,10 @@ module finback_rlc_tb;
 
   // Reads whose first beat has not arrived when core_rst_n rises are cancelled
   function automatic void cancel_unstarted_reads();
-    for (int channel = 0; channel < CHANNELS; channel++) wait_count[channel] = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      wait_count[channel] = 0;
+      if (seq_busy[channel] && seq_beat[channel] == 0) seq_busy[channel] = 1'b0;
+    end
   endfunction
 
   function automatic void note_stray(int channel, realtime arrival);
@@ -884,6 +895,7 @@ module finback_rlc_tb;
     core_next_rise    = core_origin;
     event_time[CORE]  = core_next_rise;
     event_phase[CORE] = 0;
+    event_time[SCAN]  = SCAN_PERIOD / 2.0;
 
     forever begin
       source = 0;
@@ -904,6 +916,9 @@ module finback_rlc_tb;
           event_phase[CORE] = 0;
           event_time[CORE]  = core_next_rise;
         end
+      end else if (source == SCAN) begin
+        scan_clk = !scan_clk;
+        event_time[SCAN] = event_time[SCAN] + SCAN_PERIOD / 2.0;
       end else if (event_phase[source] == 0) begin
         ch_clk[source] = 1'b1;
         event_phase[source] = 1;
@@ -1169,33 +1184,56 @@ module finback_rlc_tb;
   endtask
 
   task automatic run_back_to_back();
+    int behind;
+    int held_cycles;
     int stall_cycles;
     for (int channel = 0; channel < CHANNELS; channel++) configure_channel(channel);
     for (int channel = 0; channel < 4; channel++) void'(start_range(channel));
     wait_commands_sent();
 
-    // Consecutive packets to channel 5, the third START stalls the port
+    // Consecutive packets to channel 5, the third START waits
     send_config(5, 7, random48());
     void'(start_range(5));
     send_config(5, 8, random48());
     send_config(5, 0, random48());
     void'(start_range(5));
     void'(start_range(5));
+
+    // Other channels may pass the waiting START
     send_config(6, 8, random48());
     void'(start_range(6));
     void'(start_range(7));
+    wait_commands_sent();
 
-    // The packets behind the stalled START wait for the first release
-    stall_cycles = 0;
-    while (requests_seen[6] == 0 && !finished) begin
+    // Channel 5 packets behind the waiting START, one at a time until the
+    // port stalls. They rewrite offset set 0, which the waiting START's first
+    // request must not show.
+    behind      = 0;
+    held_cycles = 0;
+    while (held_cycles < STALL_CYCLES && !finished) begin
+      if (cmd_queue.size() == 0 && !cmd_valid) begin
+        if (behind == MAX_PACKETS_BEHIND) break;
+        send_config(5, 0, random48());
+        behind++;
+      end
       @(posedge core_clk);
-      if (cmd_valid && !cmd_ready) stall_cycles++;
+      held_cycles = cmd_valid && !cmd_fired ? held_cycles + 1 : 0;
     end
-    if (pages_started[5] == 0)
-      fail(6, "START behind a stalled START reached its channel before channel 5 released");
-    if (stall_cycles < 5000)
-      fail(-1, $sformatf("command port stalled for only %0d cycles behind the third START", stall_cycles));
-    $display("note: command port stalled for %0d cycles", stall_cycles);
+    if (held_cycles < STALL_CYCLES)
+      fail(-1, $sformatf("command port took %0d packets for ch5 behind the waiting START without stalling", behind));
+
+    // The stall lasts until channel 5's first range has released
+    stall_cycles = held_cycles;
+    while (cmd_valid && !cmd_fired && !finished) begin
+      @(posedge core_clk);
+      if (!cmd_fired) stall_cycles++;
+    end
+    if (held_cycles >= STALL_CYCLES && pages_done[5] == 0
+        && !(current_channel == 5 && current_beat >= WORDS - RELEASE_TAIL))
+      fail(5, $sformatf("command port resumed after %0d stalled cycles, before the first range released",
+                        stall_cycles));
+    $display("note: command port stalled at packet %0d for ch5 behind the waiting START, for %0d cycles",
+             behind, stall_cycles);
     cut_latest_ranges(8'b0010_0000);
     finish_traffic(60000.0);
   endtask
