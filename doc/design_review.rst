@@ -27,7 +27,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
        once. A registered copy holds the read registers and the buffer write
        one edge later.
      - release model tests (pass); ``backpressure_random``,
-       ``backpressure_toggle``, ``workload`` (not yet run)
+       ``backpressure_toggle``, ``workload`` (pass, commit ``f189c05``)
    * - R2
      - A CONFIG written while START B was pending was copied by B when it
        became active, and the last words of the previous range were mapped
@@ -36,7 +36,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - A START takes a snapshot when it is accepted. The pending set becomes
        active only when the previous range's last word is in the output
        buffer.
-     - ``config_ordering`` (not yet run)
+     - ``config_ordering`` (pass, commit ``f189c05``)
    * - R3
      - A second START in the next cycle reached a full pending slot before
        the registered ready could fall. Registered ready inputs would have
@@ -45,7 +45,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - Every receiver between the levels has a two-entry skid buffer, and
        ready inputs qualify a transfer in the same cycle.
      - ``back_to_back``, ``backpressure_random``, ``backpressure_toggle``
-       (not yet run)
+       (pass, commit ``f189c05``)
    * - R4
      - The kit's SRAM models OR the write data into the word and start
        unknown, so a bitline once in group 3 stays in group 3.
@@ -53,7 +53,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - The project's own word-replacing models are used in every simulation
        and named in the sign-off macro entries.
      - every bench run, ``workload`` with several ranges per channel,
-       gate-level runs (not yet run)
+       gate-level runs (bench runs pass, commit ``f189c05``; gate-level runs not yet run)
    * - R5
      - With all seven reads requested at START, reads delivered after a
        reset were merged into the next range, and a read's tail after a core
@@ -62,7 +62,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - One read outstanding per channel, 1,024-beat framing on the PHY
        side, discard of a read in flight after a core reset, and channel
        reset asserted with the PHY and sequencer reset.
-     - ``core_reset``, ``channel_reset`` (not yet run)
+     - ``core_reset``, ``channel_reset`` (pass, commit ``f189c05``)
    * - R6
      - A reset of one FIFO side alone left its pointers disagreeing. Six
        stale beats were popped after a core reset, and a Gray step changed
@@ -71,7 +71,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - Each reset is passed into the other domain, either reset clears both
        pointer pairs, and the FIFO stays disabled until both sides are out
        of reset.
-     - ``core_reset``, ``channel_reset``, ``reset_phase`` (not yet run)
+     - ``core_reset``, ``channel_reset``, ``reset_phase`` (pass, commit ``f189c05``)
    * - R7
      - A channel reset during release gave a partly flagged page or two
        pages for one START. A START during a held channel reset never
@@ -80,7 +80,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - Only a range whose last merge is not written is aborted. A START
        accepted while the reset is seen gets an erasure page and requests no
        reads.
-     - ``channel_reset`` (not yet run)
+     - ``channel_reset`` (pass, commit ``f189c05``)
    * - R8
      - The reset synchronizer delayed assertion, so ``cmd_ready`` stayed high
        for up to three cycles after ``core_rst_n`` fell and a packet taken
@@ -89,7 +89,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - Superseded by R17. Every port closes at the edge at which its logic
        enters reset, and a packet taken before that edge is cleared with
        every other queued packet, which the controller expects of a reset.
-     - ``reset_phase`` (not yet run)
+     - ``reset_phase`` (pass, commit ``f189c05``)
    * - R9
      - Partitions 78 um wide on a 90 um pitch with 72 um columns left 18 um
        between columns and a 22 um register channel, over the 12 um limit.
@@ -113,7 +113,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - major
      - At least 12 um east of partition 7, buses over the macros on M5 and
        M7, and a third of M6 kept free over every partition.
-     - the top's global route, the partition's M6 track check (not yet run)
+     - the partition's M6 track check, 33.4% free (run P1); the top's global route (not yet run)
    * - R12
      - Each macro's Liberty charges 1.345 pJ on every clock edge, about
        3 mW ungated, above the 2.5 and 1.5 mW in the IR plan.
@@ -127,8 +127,8 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - minor
      - The outline is set from the first synthesis with scan flops, first
        estimated at 56 x 84 um.
-     - the first synthesis's cell count and area, floorplan check (not yet
-       run)
+     - the first synthesis's cell count and area (run S1), the partition's
+       floorplan check at 56.9% (run P1)
    * - R14
      - A ready input takes 180 to 340 ps against the 150 ps budgeted, and
        the read-data budget assumed an SLVT clock-to-output.
@@ -144,7 +144,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - The sequencers cancel unstarted reads on a core reset (integration
        requirement). The PHY side frames a read whose first beat arrives
        during the reset and discards it.
-     - ``core_reset`` (not yet run)
+     - ``core_reset`` (pass, commit ``f189c05``)
    * - R16
      - A request queued in the top survived its channel's reset, and its
        data reached the next range on that channel as stale read data.
@@ -152,7 +152,7 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - The top deletes queued requests of that channel that are not yet
        offered. An offered request is accepted and discarded by the
        controller (integration requirement).
-     - ``channel_reset`` (not yet run)
+     - ``channel_reset`` (pass, commit ``f189c05``)
    * - R17
      - Asynchronous reset assertion stopped logic that was still running,
        leaving a half-aborted range and valids that fell at arbitrary times.
@@ -160,14 +160,14 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - Both edges of every reset pass two flip-flops of the receiving clock,
        and the port gates use that output. This replaces the asynchronous
        assertion of R8.
-     - ``reset_phase``, the sign-off crossings check (not yet run)
+     - ``reset_phase`` (pass, commit ``f189c05``), the sign-off crossings check (not yet run)
    * - R18
      - A pending START that became active while its channel was held in
        reset requested reads that never arrived, so the channel hung.
      - major
      - The reset is checked when a pending START becomes active, and such a
        START is answered with an erasure page.
-     - ``channel_reset`` (not yet run)
+     - ``channel_reset`` (pass, commit ``f189c05``)
    * - R19
      - A stray PHY beat was counted as the start of a read, so a later core
        reset discarded the beats of a valid read.
@@ -175,4 +175,15 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - A beat with no read outstanding is not counted, and the count is
        cleared while no read is outstanding, except during a core reset and
        its discard.
-     - ``stray_data`` (not yet run)
+     - ``stray_data`` (pass, commit ``f189c05``)
+   * - R20
+     - The first RTL crossed the core's read-outstanding level to the PHY
+       side. A request accepted one cycle before a core reset pulsed it too
+       briefly to be seen, so that read, started during the reset, was
+       dropped as stray beats and its tail framed as the next range's read
+       0 (bench run ``core_reset`` with seed 14 hung).
+     - critical
+     - Each request flips a toggle that neither reset clears alone, and the
+       PHY side arms exactly one frame per change.
+     - ``core_reset`` over 200 seeds and ``reset_phase`` over 100 seeds
+       (pass, commit ``f189c05``); seed 14 hangs on the earlier RTL
