@@ -172,9 +172,8 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - A stray PHY beat was counted as the start of a read, so a later core
        reset discarded the beats of a valid read.
      - major
-     - A beat with no read outstanding is not counted, and the count is
-       cleared while no read is outstanding, except during a core reset and
-       its discard.
+     - A beat at a frame boundary with no frame armed is dropped and not
+       counted, and a frame is armed once per request (see R20).
      - ``stray_data`` (pass, commit ``f189c05``)
    * - R20
      - The first RTL crossed the core's read-outstanding level to the PHY
