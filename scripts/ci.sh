@@ -7,50 +7,65 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
-# Run one named step with a time limit; its log goes to build/ci/NAME.log
+# One named step with a time limit; its log goes to build/ci/NAME.log and its
+# verdict to build/ci/NAME.result
 step() {
   local name=$1 limit=$2
   shift 2
   local start=$SECONDS
   if timeout "$limit" "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee "$out/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
-    tail -n 15 "$out/$name.log" | sed 's/^/      /'
+    echo "FAIL  $name ($((SECONDS - start)) s)" | tee "$out/$name.result"
   fi
 }
 
-# Reference model and vectors
-step model            300  python3 -m pytest -q tests/test_model.py
+# Reference model and locked limits
+step model 300 python3 -m pytest -q tests/test_model.py
+step lock  120 signoff lock
 
-# Locked limits
-step lock             120  signoff lock
+# Function lane: design, bench and mutants at both levels
+function_lane() {
+  step function_top     3600 signoff run signoff/finback_rlc.toml --only lock,design,bench,mutants -j 6 --out "$out/finback_rlc_function"
+  step function_channel 3600 signoff run signoff/rlc_channel.toml --only lock,design,bench,mutants -j 6 --out "$out/rlc_channel_function"
+}
 
-# Function: design, bench and mutants at both levels
-step function_top     3600 signoff run signoff/finback_rlc.toml --only lock,design,bench,mutants --out "$out/finback_rlc_function"
-step function_channel 3600 signoff run signoff/rlc_channel.toml --only lock,design,bench,mutants --out "$out/rlc_channel_function"
+# Flow lane: the partition through placement, then the top on its views
+flow_lane() {
+  step flow_channel      3600 make place-channel abstract-channel
+  step floorplan_channel  300 make check-floorplan-channel
+  step early_channel     1800 signoff run signoff/rlc_channel.toml --early build/rlc_channel/4_place.odb --out "$out/rlc_channel_early"
+  step flow_top          3600 make place-top
+  step floorplan_top      300 make check-floorplan-top
+  step early_top         1800 signoff run signoff/finback_rlc.toml --early build/finback_rlc/4_place.odb --out "$out/finback_rlc_early"
+}
 
-# Partition flow through global placement, with its own checks
-step flow_channel     3600 make place-channel
-step floorplan_channel 300 make check-floorplan-channel
-step early_channel    1800 signoff run signoff/rlc_channel.toml --early build/rlc_channel/4_place.odb --out "$out/rlc_channel_early"
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+wait $function_pid $flow_pid
 
-# Top synthesis and floorplan on the partition's abstract
-step flow_top         3600 make floorplan-top
-step floorplan_top     300 make check-floorplan-top
-step early_top        1800 signoff run signoff/finback_rlc.toml --early build/finback_rlc/1_synth.v --out "$out/finback_rlc_early"
-
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+# Summary
+passed=$(grep -l '^PASS' "$out"/*.result | wc -l)
+failed=$(grep -l '^FAIL' "$out"/*.result | wc -l)
+expected=10
+missing=$((expected - passed - failed))
+for result in "$out"/*.result; do
+  if grep -q '^FAIL' "$result"; then
+    name=$(basename "$result" .result)
+    echo
+    echo "last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/    /'
+  fi
+done
+if [ "$missing" -ne 0 ]; then
+  echo "ci: $missing steps gave no verdict"
+  failed=$((failed + missing))
 fi
+echo
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
