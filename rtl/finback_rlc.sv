@@ -82,7 +82,8 @@ module finback_rlc
   logic [CHANNELS-1:0]    channel_req_ready;
   logic [CHANNELS-1:0]    channel_tvalid;
   logic [CHANNELS-1:0]    channel_tready;
-  logic [CHANNELS-1:0]    llr_grant;
+  logic [CHANNELS-1:0]    llr_grant_start;
+  logic                   llr_skid_ready;
   logic [511:0]           channel_tdata [CHANNELS];
   logic [CHANNELS-1:0]    channel_tlast;
   logic [8:0]             channel_tuser [CHANNELS];
@@ -276,8 +277,9 @@ module finback_rlc
     .clk            (core_clock),
     .reset          (core_reset),
     .channel_tvalid (channel_tvalid),
-    .channel_tready (channel_tready),
-    .grant          (llr_grant),
+    .channel_tlast  (channel_tlast),
+    .grant_start    (llr_grant_start),
+    .skid_ready     (llr_skid_ready),
     .east_bus       (llr_bus[3]),
     .west_bus       (llr_bus[4]),
     .llr_tdata      (llr_tdata),
@@ -291,75 +293,115 @@ module finback_rlc
   // Channels 0 to 3 chain eastward and 7 to 4 westward, meeting at the port.
 
   rlc_llr_link u_llr_link0 (
-    .grant     (llr_grant[0]),
-    .llr_tdata (channel_tdata[0]),
-    .llr_tlast (channel_tlast[0]),
-    .llr_tuser (channel_tuser[0]),
-    .bus_in    ('0),
-    .bus_out   (llr_bus[0])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[0]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[0]),
+    .llr_tvalid  (channel_tvalid[0]),
+    .llr_tlast   (channel_tlast[0]),
+    .llr_tuser   (channel_tuser[0]),
+    .llr_tready  (channel_tready[0]),
+    .bus_in      ('0),
+    .bus_out     (llr_bus[0])
   );
 
   rlc_llr_link u_llr_link1 (
-    .grant     (llr_grant[1]),
-    .llr_tdata (channel_tdata[1]),
-    .llr_tlast (channel_tlast[1]),
-    .llr_tuser (channel_tuser[1]),
-    .bus_in    (llr_bus[0]),
-    .bus_out   (llr_bus[1])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[1]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[1]),
+    .llr_tvalid  (channel_tvalid[1]),
+    .llr_tlast   (channel_tlast[1]),
+    .llr_tuser   (channel_tuser[1]),
+    .llr_tready  (channel_tready[1]),
+    .bus_in      (llr_bus[0]),
+    .bus_out     (llr_bus[1])
   );
 
   rlc_llr_link u_llr_link2 (
-    .grant     (llr_grant[2]),
-    .llr_tdata (channel_tdata[2]),
-    .llr_tlast (channel_tlast[2]),
-    .llr_tuser (channel_tuser[2]),
-    .bus_in    (llr_bus[1]),
-    .bus_out   (llr_bus[2])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[2]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[2]),
+    .llr_tvalid  (channel_tvalid[2]),
+    .llr_tlast   (channel_tlast[2]),
+    .llr_tuser   (channel_tuser[2]),
+    .llr_tready  (channel_tready[2]),
+    .bus_in      (llr_bus[1]),
+    .bus_out     (llr_bus[2])
   );
 
   rlc_llr_link u_llr_link3 (
-    .grant     (llr_grant[3]),
-    .llr_tdata (channel_tdata[3]),
-    .llr_tlast (channel_tlast[3]),
-    .llr_tuser (channel_tuser[3]),
-    .bus_in    (llr_bus[2]),
-    .bus_out   (llr_bus[3])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[3]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[3]),
+    .llr_tvalid  (channel_tvalid[3]),
+    .llr_tlast   (channel_tlast[3]),
+    .llr_tuser   (channel_tuser[3]),
+    .llr_tready  (channel_tready[3]),
+    .bus_in      (llr_bus[2]),
+    .bus_out     (llr_bus[3])
   );
 
   rlc_llr_link u_llr_link4 (
-    .grant     (llr_grant[4]),
-    .llr_tdata (channel_tdata[4]),
-    .llr_tlast (channel_tlast[4]),
-    .llr_tuser (channel_tuser[4]),
-    .bus_in    (llr_bus[5]),
-    .bus_out   (llr_bus[4])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[4]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[4]),
+    .llr_tvalid  (channel_tvalid[4]),
+    .llr_tlast   (channel_tlast[4]),
+    .llr_tuser   (channel_tuser[4]),
+    .llr_tready  (channel_tready[4]),
+    .bus_in      (llr_bus[5]),
+    .bus_out     (llr_bus[4])
   );
 
   rlc_llr_link u_llr_link5 (
-    .grant     (llr_grant[5]),
-    .llr_tdata (channel_tdata[5]),
-    .llr_tlast (channel_tlast[5]),
-    .llr_tuser (channel_tuser[5]),
-    .bus_in    (llr_bus[6]),
-    .bus_out   (llr_bus[5])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[5]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[5]),
+    .llr_tvalid  (channel_tvalid[5]),
+    .llr_tlast   (channel_tlast[5]),
+    .llr_tuser   (channel_tuser[5]),
+    .llr_tready  (channel_tready[5]),
+    .bus_in      (llr_bus[6]),
+    .bus_out     (llr_bus[5])
   );
 
   rlc_llr_link u_llr_link6 (
-    .grant     (llr_grant[6]),
-    .llr_tdata (channel_tdata[6]),
-    .llr_tlast (channel_tlast[6]),
-    .llr_tuser (channel_tuser[6]),
-    .bus_in    (llr_bus[7]),
-    .bus_out   (llr_bus[6])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[6]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[6]),
+    .llr_tvalid  (channel_tvalid[6]),
+    .llr_tlast   (channel_tlast[6]),
+    .llr_tuser   (channel_tuser[6]),
+    .llr_tready  (channel_tready[6]),
+    .bus_in      (llr_bus[7]),
+    .bus_out     (llr_bus[6])
   );
 
   rlc_llr_link u_llr_link7 (
-    .grant     (llr_grant[7]),
-    .llr_tdata (channel_tdata[7]),
-    .llr_tlast (channel_tlast[7]),
-    .llr_tuser (channel_tuser[7]),
-    .bus_in    ('0),
-    .bus_out   (llr_bus[7])
+    .clk         (core_clock),
+    .reset       (core_reset),
+    .grant_start (llr_grant_start[7]),
+    .skid_ready  (llr_skid_ready),
+    .llr_tdata   (channel_tdata[7]),
+    .llr_tvalid  (channel_tvalid[7]),
+    .llr_tlast   (channel_tlast[7]),
+    .llr_tuser   (channel_tuser[7]),
+    .llr_tready  (channel_tready[7]),
+    .bus_in      ('0),
+    .bus_out     (llr_bus[7])
   );
 
   // --------------------------------------------------------------------------

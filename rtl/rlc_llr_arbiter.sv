@@ -9,8 +9,9 @@ module rlc_llr_arbiter
   input  logic                clk,
   input  logic                reset,
   input  logic [CHANNELS-1:0] channel_tvalid,
-  output logic [CHANNELS-1:0] channel_tready,
-  output logic [CHANNELS-1:0] grant,
+  input  logic [CHANNELS-1:0] channel_tlast,
+  output logic [CHANNELS-1:0] grant_start,
+  output logic                skid_ready,
   input  logic [521:0]        east_bus,
   input  logic [521:0]        west_bus,
   output logic [511:0]        llr_tdata,
@@ -21,56 +22,74 @@ module rlc_llr_arbiter
   input  logic                llr_tready
 );
 
+  logic [CHANNELS-1:0] grant;
   logic [CHANNELS-1:0] grant_next;
+  logic [CHANNELS-1:0] page_end;
   logic [CHANNELS-1:0] candidates;
+  logic [CHANNELS-1:0] following;
+  logic [CHANNELS-1:0] preferred;
+  logic [CHANNELS-1:0] pool;
+  logic [CHANNELS-1:0] choice;
+  logic [CHANNELS-1:0] next_grant;
   logic [2:0]          last_granted;
-  logic [2:0]          granted_channel;
-  logic                skid_ready;
+  logic [2:0]          next_channel;
+  logic                idle;
   logic                skid_valid;
   logic                beat_offered;
-  logic                beat_taken;
-  logic                page_done;
   logic [521:0]        merged_bus;
 
   // --------------------------------------------------------------------------
   // Page grant
   // --------------------------------------------------------------------------
 
-  assign merged_bus     = east_bus | west_bus;
-  assign channel_tready = grant & {CHANNELS{skid_ready}};
-  assign beat_offered   = |(grant & channel_tvalid);
-  assign beat_taken     = beat_offered && skid_ready;
-  assign page_done      = beat_taken && merged_bus[512];
+  assign merged_bus   = east_bus | west_bus;
+  assign beat_offered = |(grant & channel_tvalid);
+  assign idle         = grant == '0;
 
-  // The channel that has just finished is left out of the next choice,
-  // because its valid still belongs to the last beat.
-  assign candidates = channel_tvalid & ~grant;
+  // Page end
+  // The partitions' own valid and last reach only this release term, two
+  // gates before the grant, so the late wires stay off the search below.
+  assign page_end = grant & channel_tvalid & channel_tlast & {CHANNELS{skid_ready}};
 
-  always_comb begin
-    grant_next = grant;
-    if (grant == '0 || page_done) begin
-      grant_next = '0;
-      for (int step = 1; step <= CHANNELS; step++)
-        if (grant_next == '0 && candidates[3'(last_granted + step)])
-          grant_next[3'(last_granted + step)] = 1'b1;
-    end
-  end
-
-  always_comb begin
-    granted_channel = '0;
+  // Next page choice
+  // The search runs a cycle ahead on registered candidates, and its result is
+  // registered too, so the grant start comes straight from flip-flops. The
+  // channel being served is masked out, because its valid still belongs to
+  // its page.
+  always_comb
     for (int index = 0; index < CHANNELS; index++)
-      if (grant_next[index])
-        granted_channel = 3'(index);
+      following[index] = 3'(index) > last_granted;
+
+  assign preferred = candidates & following;
+  assign pool      = preferred != '0 ? preferred : candidates;
+
+  // Lowest channel of the pool
+  assign choice = pool & (~pool + 1'b1);
+
+  always_comb begin
+    next_channel = '0;
+    for (int index = 0; index < CHANNELS; index++)
+      if (next_grant[index])
+        next_channel = 3'(index);
   end
+
+  // Grant update
+  // A released grant leaves one idle cycle, in which the next page starts.
+  assign grant_start = next_grant & {CHANNELS{idle}};
+  assign grant_next  = (grant & ~page_end) | grant_start;
 
   always_ff @(posedge clk)
     if (reset) begin
       grant        <= '0;
+      candidates   <= '0;
+      next_grant   <= '0;
       last_granted <= 3'(CHANNELS - 1);
     end else begin
-      grant <= grant_next;
-      if (grant_next != '0)
-        last_granted <= granted_channel;
+      grant      <= grant_next;
+      candidates <= channel_tvalid & ~grant;
+      next_grant <= choice;
+      if (grant_start != '0)
+        last_granted <= next_channel;
     end
 
   // --------------------------------------------------------------------------

@@ -4,14 +4,36 @@
 // ----------------------------------------------------------------------------
 
 module rlc_llr_link (
-  input  logic         grant,
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         grant_start,
+  input  logic         skid_ready,
   input  logic [511:0] llr_tdata,
+  input  logic         llr_tvalid,
   input  logic         llr_tlast,
   input  logic [8:0]   llr_tuser,
+  output logic         llr_tready,
   input  logic [521:0] bus_in,
   output logic [521:0] bus_out
 );
 
-  assign bus_out = bus_in | ({llr_tuser, llr_tlast, llr_tdata} & {522{grant}});
+  logic grant;
+  logic page_end;
+
+  // Local grant copy
+  // This register tracks the arbiter's grant bit for the channel. It ends the
+  // page from the partition's own valid and last, so no late wire crosses the
+  // die twice, and takes only the early start bit from the arbiter.
+  assign page_end = grant && skid_ready && llr_tvalid && llr_tlast;
+
+  always_ff @(posedge clk)
+    if (reset)
+      grant <= 1'b0;
+    else
+      grant <= (grant && !page_end) || grant_start;
+
+  // Gating
+  assign llr_tready = grant && skid_ready;
+  assign bus_out    = bus_in | ({llr_tuser, llr_tlast, llr_tdata} & {522{grant}});
 
 endmodule
