@@ -215,7 +215,8 @@ after the channel granted last, so a ready page waits for at most seven other
 pages. After a core reset the first grant may go to any channel. The stream
 may pause between beats of a page after ``llr_tready`` has been low. With
 ``llr_tready`` held high, a page leaves in 256 consecutive cycles once its
-first beat is out.
+first beat is out, and successive pages are separated by at least one cycle
+with ``llr_tvalid`` low.
 
 An erasure page has every LLR zero and ``llr_tuser[8]`` set.
 

@@ -220,6 +220,16 @@ with its grant and ORs it into a 512-bit bus that runs east-west toward the
 port, so no more than 512 wires cross any point of the die. A two-entry skid
 buffer at the port makes the ready into the partitions a register output.
 
+Each column keeps its own copy of its grant in a register beside its
+partition, so the gating starts at a local register and the wire from the
+arbiter at the north centre takes a whole cycle. A page ends on the granted
+partition's own ``llr_tvalid`` and ``llr_tlast`` wires, not on the chained
+tlast bit. The next grant is chosen from registered copies of the partitions'
+valids and starts one cycle after the last beat, so pages are separated by at
+least one idle cycle, and a page that becomes ready is seen two cycles
+later. The first placement of the top, with the grant in the centre only,
+missed setup by 698 ps on this loop.
+
 7. Clocks, resets and modes
 ===========================
 
