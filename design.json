@@ -151,7 +151,9 @@
       "+test=channel_reset",
       "+test=stray_data",
       "+test=reset_phase",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=page_order",
+      "+test=scan_bypass"
     ]
   },
   "spec": "doc/spec.rst",

@@ -199,7 +199,9 @@ module finback_rlc_tb;
   // Channel reset windows as seen by the core side
   realtime channel_window_end [CHANNELS];
 
-  // Core reset bookkeeping
+  // Core reset bookkeeping. The scan bypass takes both synchronizer stages
+  // out of the reset path.
+  int      reset_stages     = 2;
   int      reset_low_edges  = 0;
   int      reset_high_edges = 0;
   bit      core_in_reset    = 1'b0;
@@ -220,6 +222,7 @@ module finback_rlc_tb;
   int     pages_started [CHANNELS];
   int     pages_done    [CHANNELS];
   int     requests_seen [CHANNELS];
+  int     grant_order [$];
 
   // Handshake stability
   bit           cmd_hold = 1'b0;
@@ -546,6 +549,13 @@ module finback_rlc_tb;
     page_first_cycle = cycle;
     pages_started[channel]++;
 
+    // Grant order
+    if (grant_order.size() > 0) begin
+      if (channel != grant_order[0])
+        fail(channel, $sformatf("page granted to ch%0d, expected ch%0d by round-robin", channel, grant_order[0]));
+      void'(grant_order.pop_front());
+    end
+
     if (page_head[channel] >= chan_count[channel]) begin
       fail(channel, $sformatf("unexpected page with tag %0d", llr_tuser[7:0]));
       current_rid = -1;
@@ -726,7 +736,7 @@ module finback_rlc_tb;
       reset_low_edges++;
       reset_high_edges = 0;
       edges_since_rise = 0;
-      if (reset_low_edges == 3) enter_core_reset();
+      if (reset_low_edges == reset_stages + 1) enter_core_reset();
     end else begin
       if (reset_low_edges > 0) begin
         edges_since_rise   = 0;
@@ -736,7 +746,7 @@ module finback_rlc_tb;
       edges_since_rise++;
       if (core_in_reset) begin
         reset_high_edges++;
-        if (reset_high_edges == 3) core_in_reset = 1'b0;
+        if (reset_high_edges == reset_stages + 1) core_in_reset = 1'b0;
       end
     end
 
@@ -884,14 +894,28 @@ module finback_rlc_tb;
   // One process toggles every clock from absolute edge times, so rounding to
   // the 1 ps grid never accumulates.
   initial begin : clock_scheduler
-    int source;
+    int    source;
+    string run;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       channel_period[channel]    = CHANNEL_PERIOD * (1.0 + 0.0011 * (real'(channel) - 3.5));
       channel_next_rise[channel] = 0.31 + 0.173 * real'(channel);
-      event_time[channel]        = channel_next_rise[channel];
-      event_phase[channel]       = 0;
     end
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.888888;
+
+    // In scan mode every domain runs on scan_clk, so the model's clocks
+    // follow its edges exactly and sample before it rises.
+    if ($value$plusargs("test=%s", run) && run == "scan_bypass") begin
+      core_period = SCAN_PERIOD;
+      core_origin = SCAN_PERIOD / 2.0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        channel_period[channel]    = SCAN_PERIOD;
+        channel_next_rise[channel] = SCAN_PERIOD / 2.0;
+      end
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      event_time[channel]  = channel_next_rise[channel];
+      event_phase[channel] = 0;
+    end
     core_next_rise    = core_origin;
     event_time[CORE]  = core_next_rise;
     event_phase[CORE] = 0;
@@ -1033,6 +1057,63 @@ module finback_rlc_tb;
     channel_window_end[channel] = $realtime + RESET_SLACK;
   endtask
 
+  // Channel resets held across several steps. A START taken while one is
+  // seen gets an erasure page at once, with no reads.
+  task automatic hold_channel_resets(logic [CHANNELS-1:0] mask);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (mask[channel]) begin
+        ch_rst_n[channel] = 1'b0;
+        channel_window_end[channel] = 1.0e9;
+        mark_channel_reset(channel);
+      end
+    wait_ns(RESET_SLACK);
+  endtask
+
+  function automatic void release_channel_resets(logic [CHANNELS-1:0] mask);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (mask[channel]) begin
+        ch_rst_n[channel] = 1'b1;
+        channel_window_end[channel] = $realtime + RESET_SLACK;
+      end
+  endfunction
+
+  // Sends CONFIGs for the channel one at a time, behind its waiting START,
+  // until the command port has stalled for STALL_CYCLES. They rewrite offset
+  // set 0, which the waiting START's snapshot must not show.
+  task automatic fill_behind_start(int channel, output int behind, output bit stalled);
+    int held_cycles;
+    behind      = 0;
+    held_cycles = 0;
+    while (held_cycles < STALL_CYCLES && !finished) begin
+      if (cmd_queue.size() == 0 && !cmd_valid) begin
+        if (behind == MAX_PACKETS_BEHIND) break;
+        send_config(channel, 0, random48());
+        behind++;
+      end
+      @(posedge core_clk);
+      held_cycles = cmd_valid && !cmd_fired ? held_cycles + 1 : 0;
+    end
+    stalled = held_cycles >= STALL_CYCLES;
+    if (!stalled)
+      fail(channel, $sformatf("command port took %0d packets behind the waiting START without stalling", behind));
+  endtask
+
+  // The stall lasts until the page before the waiting START has nearly left
+  task automatic wait_stall_end(int channel, int pages_before, int behind);
+    int stall_cycles;
+    stall_cycles = STALL_CYCLES;
+    while (cmd_valid && !cmd_fired && !finished) begin
+      @(posedge core_clk);
+      if (!cmd_fired) stall_cycles++;
+    end
+    if (pages_done[channel] == pages_before
+        && !(current_channel == channel && current_beat >= WORDS - RELEASE_TAIL))
+      fail(channel, $sformatf("command port resumed after %0d stalled cycles, before the range ahead released",
+                              stall_cycles));
+    $display("note: command port stalled at packet %0d for ch%0d behind the waiting START, for %0d cycles",
+             behind, channel, stall_cycles);
+  endtask
+
   // Waits until the latest range of every channel in the mask has made its
   // first request, whose offsets show its snapshot, then drops them with a
   // core reset.
@@ -1133,6 +1214,43 @@ module finback_rlc_tb;
     $display("note: last reads of the eight channels ended within %0.1f ns", last - first);
   endtask
 
+  // One erasure page on each channel of the mask, the opening channel's
+  // alone first. The others are surely ready before the port opens, so every
+  // later grant goes round-robin from the opening channel.
+  task automatic erasure_round(int opening, logic [CHANNELS-1:0] mask);
+    int channel;
+    llr_ready_mode = READY_LOW;
+    hold_channel_resets(mask);
+    void'(start_range(opening, ERASURE));
+    wait_commands_sent();
+    wait_cycles(60);
+    grant_order.push_back(opening);
+    for (int step = 1; step < CHANNELS; step++) begin
+      channel = (opening + step) % CHANNELS;
+      if (mask[channel]) begin
+        void'(start_range(channel, ERASURE));
+        grant_order.push_back(channel);
+      end
+    end
+    wait_commands_sent();
+    wait_cycles(60);
+    release_channel_resets(mask);
+    llr_ready_mode = READY_ALWAYS;
+    while ((grant_order.size() > 0 || current_channel >= 0 || llr_tvalid) && !finished) @(posedge core_clk);
+  endtask
+
+  // The rounds step the grant by every distance from 1 to 8 channels:
+  // opening gaps 7, 5 and 8, and gaps 3, 1, 2, 4, 1 and 6 inside the rounds.
+  task automatic run_page_order();
+    erasure_round(0, 8'b0101_1001);
+    erasure_round(5, 8'b0010_0110);
+    erasure_round(7, 8'b1010_0000);
+    erasure_round(5, 8'b0010_0000);
+    if (grant_order.size() > 0)
+      fail(-1, $sformatf("%0d expected grants never seen", grant_order.size()));
+    finish_traffic(20000.0);
+  endtask
+
   task automatic run_config_ordering();
     for (int channel = 0; channel < CHANNELS; channel++) configure_channel(channel);
 
@@ -1185,10 +1303,11 @@ module finback_rlc_tb;
 
   task automatic run_back_to_back();
     int behind;
-    int held_cycles;
-    int stall_cycles;
-    for (int channel = 0; channel < CHANNELS; channel++) configure_channel(channel);
-    for (int channel = 0; channel < 4; channel++) void'(start_range(channel));
+    bit stalled;
+    int first;
+    int channel;
+    for (int index = 0; index < CHANNELS; index++) configure_channel(index);
+    for (int index = 0; index < 4; index++) void'(start_range(index));
     wait_commands_sent();
 
     // Consecutive packets to channel 5, the third START waits
@@ -1205,37 +1324,36 @@ module finback_rlc_tb;
     void'(start_range(7));
     wait_commands_sent();
 
-    // Channel 5 packets behind the waiting START, one at a time until the
-    // port stalls. They rewrite offset set 0, which the waiting START's first
-    // request must not show.
-    behind      = 0;
-    held_cycles = 0;
-    while (held_cycles < STALL_CYCLES && !finished) begin
-      if (cmd_queue.size() == 0 && !cmd_valid) begin
-        if (behind == MAX_PACKETS_BEHIND) break;
-        send_config(5, 0, random48());
-        behind++;
-      end
-      @(posedge core_clk);
-      held_cycles = cmd_valid && !cmd_fired ? held_cycles + 1 : 0;
-    end
-    if (held_cycles < STALL_CYCLES)
-      fail(-1, $sformatf("command port took %0d packets for ch5 behind the waiting START without stalling", behind));
-
-    // The stall lasts until channel 5's first range has released
-    stall_cycles = held_cycles;
-    while (cmd_valid && !cmd_fired && !finished) begin
-      @(posedge core_clk);
-      if (!cmd_fired) stall_cycles++;
-    end
-    if (held_cycles >= STALL_CYCLES && pages_done[5] == 0
-        && !(current_channel == 5 && current_beat >= WORDS - RELEASE_TAIL))
-      fail(5, $sformatf("command port resumed after %0d stalled cycles, before the first range released",
-                        stall_cycles));
-    $display("note: command port stalled at packet %0d for ch5 behind the waiting START, for %0d cycles",
-             behind, stall_cycles);
+    // Channel 5 packets behind the waiting START until the port stalls
+    fill_behind_start(5, behind, stalled);
+    if (stalled) wait_stall_end(5, 0, behind);
     cut_latest_ranges(8'b0010_0000);
     finish_traffic(60000.0);
+
+    // Every partition's skid full behind a waiting START. Erasure pages keep
+    // the ranges short, and the LLR port is held low between the checks, so
+    // each stall ends only when its own page has been sent.
+    llr_ready_mode = READY_LOW;
+    hold_channel_resets('1);
+    for (int round = 0; round < 3; round++)
+      for (int index = 0; index < CHANNELS; index++) void'(start_range(index, ERASURE));
+    for (int index = 0; index < CHANNELS; index++) send_config(index, 0, random48());
+    wait_commands_sent();
+    while (!llr_tvalid && !finished) @(posedge core_clk);
+    first = int'(llr_tid);
+    for (int step = 0; step < CHANNELS; step++) begin
+      channel = (first + step) % CHANNELS;
+      fill_behind_start(channel, behind, stalled);
+      llr_ready_mode = READY_ALWAYS;
+      if (stalled) wait_stall_end(channel, pages_done[channel], behind);
+      while (cmd_valid && !finished) @(posedge core_clk);
+      llr_ready_mode = READY_LOW;
+    end
+    release_channel_resets('1);
+    llr_ready_mode = READY_ALWAYS;
+    wait_cycles(40);
+    core_reset(20);
+    finish_traffic(20000.0);
   endtask
 
   task automatic run_core_reset();
@@ -1382,11 +1500,35 @@ module finback_rlc_tb;
     void'(start_range(0));
     for (int channel = 1; channel < CHANNELS; channel++) void'(start_range(channel));
 
-    // Stray beats during a release flag the following page
-    wait_page_beat(1, 10);
-    stray_beats[1] = 2;
-    wait_ns(50.0);
-    void'(start_range(1));
+    fork
+      // A stray beat right after the last beat of a read, before the next
+      // request, on a different read of each channel
+      for (int channel = 0; channel < CHANNELS; channel++)
+        fork
+          automatic int target = channel;
+          begin
+            wait_read_beat(target, (target + 1) % (READS - 1), BEATS_PER_READ - 1);
+            stray_beats[target] = 1;
+          end
+        join_none
+
+      // Stray beats during a release flag the following page
+      begin
+        wait_page_beat(1, 10);
+        stray_beats[1] = 2;
+        wait_ns(50.0);
+        void'(start_range(1));
+      end
+
+      // Stray beats while idle after a completed range
+      for (int channel = 2; channel < CHANNELS; channel++) begin
+        while (pages_done[channel] == 0 && !finished) @(posedge core_clk);
+        wait_ns(20.0);
+        stray_beats[channel] = 2;
+        wait_ns(50.0);
+        void'(start_range(channel));
+      end
+    join
     finish_traffic(60000.0);
   endtask
 
@@ -1432,6 +1574,39 @@ module finback_rlc_tb;
       end
     end
     finish_traffic(60000.0);
+  endtask
+
+  // Scan mode with scan_en low: every clock is scan_clk and both resets
+  // bypass their synchronizers, so the ports close at the first edge that
+  // samples a reset low.
+  task automatic run_scan_bypass();
+    for (int channel = 0; channel < CHANNELS; channel++) latency_fixed[channel] = 40;
+    for (int channel = 0; channel < CHANNELS; channel++) configure_channel(channel);
+    for (int channel = 0; channel < CHANNELS; channel++) void'(start_range(channel));
+
+    // Core reset between the first requests and their first beats
+    wait_commands_sent();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      while (requests_seen[channel] == 0 && !finished) @(posedge core_clk);
+    fork
+      core_reset(20);
+      begin
+        wait (core_rst_n == 1'b0);
+        wait_cycles(4);
+        restart_all();
+      end
+    join
+    for (int channel = 0; channel < CHANNELS; channel++) latency_fixed[channel] = 8;
+
+    // Channel reset in mid-read, and a START while it is held
+    wait_read_beat(6, 2, 300);
+    wait_ns(SCAN_PERIOD / 4.0);
+    fork
+      channel_reset(6, 30.0 * SCAN_PERIOD);
+    join_none
+    wait_ns(10.0 * SCAN_PERIOD);
+    void'(start_range(6, ERASURE));
+    finish_traffic(200000.0);
   endtask
 
   function automatic bit load_vectors();
@@ -1520,7 +1695,7 @@ module finback_rlc_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = mix32(32'(seed)) | 32'h1;
     data_seed    = mix32(32'(seed) ^ 32'h9e3779b9);
-    watchdog = 100000.0;
+    watchdog = test_name == "scan_bypass" ? 250000.0 : 100000.0;
 
     fork
       begin
@@ -1530,10 +1705,17 @@ module finback_rlc_tb;
       end
     join_none
 
-    // Power-up reset of every domain
-    wait_ns(40.0);
+    // Power-up reset of every domain, at least 16 cycles of scan_clk in
+    // scan mode
+    if (test_name == "scan_bypass") begin
+      scan_mode    = 1'b1;
+      reset_stages = 0;
+      wait_ns(20.0 * SCAN_PERIOD);
+    end else begin
+      wait_ns(40.0);
+    end
     ch_rst_n = '1;
-    #(safe_core_time(45.0) - $realtime);
+    #(safe_core_time($realtime + 5.0) - $realtime);
     core_rst_n = 1'b1;
     core_rise_time = $realtime;
     wait_cycles(8);
@@ -1544,11 +1726,13 @@ module finback_rlc_tb;
       "backpressure_toggle": run_backpressure_toggle();
       "config_ordering":     run_config_ordering();
       "back_to_back":        run_back_to_back();
+      "page_order":          run_page_order();
       "core_reset":          run_core_reset();
       "channel_reset":       run_channel_reset();
       "stray_data":          run_stray_data();
       "reset_phase":         run_reset_phase();
       "vectors":             run_vectors();
+      "scan_bypass":         run_scan_bypass();
       default:               fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     end_run();
