@@ -230,6 +230,14 @@ least one idle cycle, and a page that becomes ready is seen two cycles
 later. The first placement of the top, with the grant in the centre only,
 missed setup by 698 ps on this loop.
 
+The port buffer's ready is likewise copied into a register in every column.
+Its next state is taken as ``!head_valid | llr_tready``, which assumes that a
+beat arrives whenever ready is high, so it does not depend on the
+partitions' late valids and every copy holds the same value. The spare entry
+can then fill only at an edge at which the head is full and stalled, and that
+edge also drives ready low. A partition's ``llr_tready`` is its column's
+grant copy AND ready copy, two registers beside the partition and one gate.
+
 7. Clocks, resets and modes
 ===========================
 

@@ -83,7 +83,7 @@ module finback_rlc
   logic [CHANNELS-1:0]    channel_tvalid;
   logic [CHANNELS-1:0]    channel_tready;
   logic [CHANNELS-1:0]    llr_grant_start;
-  logic                   llr_skid_ready;
+  logic                   llr_ready_next;
   logic [511:0]           channel_tdata [CHANNELS];
   logic [CHANNELS-1:0]    channel_tlast;
   logic [8:0]             channel_tuser [CHANNELS];
@@ -279,7 +279,7 @@ module finback_rlc
     .channel_tvalid (channel_tvalid),
     .channel_tlast  (channel_tlast),
     .grant_start    (llr_grant_start),
-    .skid_ready     (llr_skid_ready),
+    .ready_next     (llr_ready_next),
     .east_bus       (llr_bus[3]),
     .west_bus       (llr_bus[4]),
     .llr_tdata      (llr_tdata),
@@ -296,7 +296,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[0]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[0]),
     .llr_tvalid  (channel_tvalid[0]),
     .llr_tlast   (channel_tlast[0]),
@@ -310,7 +310,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[1]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[1]),
     .llr_tvalid  (channel_tvalid[1]),
     .llr_tlast   (channel_tlast[1]),
@@ -324,7 +324,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[2]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[2]),
     .llr_tvalid  (channel_tvalid[2]),
     .llr_tlast   (channel_tlast[2]),
@@ -338,7 +338,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[3]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[3]),
     .llr_tvalid  (channel_tvalid[3]),
     .llr_tlast   (channel_tlast[3]),
@@ -352,7 +352,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[4]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[4]),
     .llr_tvalid  (channel_tvalid[4]),
     .llr_tlast   (channel_tlast[4]),
@@ -366,7 +366,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[5]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[5]),
     .llr_tvalid  (channel_tvalid[5]),
     .llr_tlast   (channel_tlast[5]),
@@ -380,7 +380,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[6]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[6]),
     .llr_tvalid  (channel_tvalid[6]),
     .llr_tlast   (channel_tlast[6]),
@@ -394,7 +394,7 @@ module finback_rlc
     .clk         (core_clock),
     .reset       (core_reset),
     .grant_start (llr_grant_start[7]),
-    .skid_ready  (llr_skid_ready),
+    .ready_next  (llr_ready_next),
     .llr_tdata   (channel_tdata[7]),
     .llr_tvalid  (channel_tvalid[7]),
     .llr_tlast   (channel_tlast[7]),

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // rlc_llr_arbiter.sv
-// Page-granular LLR stream arbiter and port skid buffer
+// Page-granular LLR stream arbiter and port buffer
 // ----------------------------------------------------------------------------
 
 module rlc_llr_arbiter
@@ -11,7 +11,7 @@ module rlc_llr_arbiter
   input  logic [CHANNELS-1:0] channel_tvalid,
   input  logic [CHANNELS-1:0] channel_tlast,
   output logic [CHANNELS-1:0] grant_start,
-  output logic                skid_ready,
+  output logic                ready_next,
   input  logic [521:0]        east_bus,
   input  logic [521:0]        west_bus,
   output logic [511:0]        llr_tdata,
@@ -34,9 +34,15 @@ module rlc_llr_arbiter
   logic [2:0]          last_granted;
   logic [2:0]          next_channel;
   logic                idle;
-  logic                skid_valid;
   logic                beat_offered;
   logic [521:0]        merged_bus;
+  logic                port_ready;
+  logic                in_transfer;
+  logic                head_valid;
+  logic                head_free;
+  logic                spare_valid;
+  logic [524:0]        spare_data;
+  logic [524:0]        head_data;
 
   // --------------------------------------------------------------------------
   // Page grant
@@ -49,7 +55,7 @@ module rlc_llr_arbiter
   // Page end
   // The partitions' own valid and last reach only this release term, two
   // gates before the grant, so the late wires stay off the search below.
-  assign page_end = grant & channel_tvalid & channel_tlast & {CHANNELS{skid_ready}};
+  assign page_end = grant & channel_tvalid & channel_tlast & {CHANNELS{port_ready}};
 
   // Next page choice
   // The search runs a cycle ahead on registered candidates, and its result is
@@ -93,20 +99,46 @@ module rlc_llr_arbiter
     end
 
   // --------------------------------------------------------------------------
-  // Port skid buffer
+  // Port buffer
   // --------------------------------------------------------------------------
 
-  rlc_skid #(.WIDTH(525)) u_skid (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (beat_offered),
-    .in_ready  (skid_ready),
-    .in_data   ({last_granted, merged_bus}),
-    .out_valid (skid_valid),
-    .out_ready (llr_tready),
-    .out_data  ({llr_tid, llr_tuser, llr_tlast, llr_tdata})
-  );
+  // Ready copies
+  // Every link holds a copy of port_ready, loaded from ready_next at the same
+  // edge. The next state must not depend on the partitions' valids, so ready
+  // assumes a beat arrives whenever it is high and falls on every stall of a
+  // full head. The spare then takes the beat sent in that cycle.
+  assign head_free   = !head_valid || llr_tready;
+  assign ready_next  = head_free;
+  assign in_transfer = beat_offered && port_ready;
 
-  assign llr_tvalid = skid_valid && !reset;
+  // Control state
+  always_ff @(posedge clk)
+    if (reset) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      port_ready  <= 1'b0;
+    end else begin
+      port_ready <= ready_next;
+      if (head_free) begin
+        head_valid  <= spare_valid || in_transfer;
+        spare_valid <= 1'b0;
+      end else if (in_transfer) begin
+        spare_valid <= 1'b1;
+      end
+    end
+
+  // Data registers
+  // The enables leave out the partitions' valids to keep them off the wide
+  // selects. Words loaded without a transfer are never offered.
+  always_ff @(posedge clk)
+    if (head_free)
+      head_data <= spare_valid ? spare_data : {last_granted, merged_bus};
+
+  always_ff @(posedge clk)
+    if (port_ready)
+      spare_data <= {last_granted, merged_bus};
+
+  assign {llr_tid, llr_tuser, llr_tlast, llr_tdata} = head_data;
+  assign llr_tvalid = head_valid && !reset;
 
 endmodule
