@@ -131,6 +131,14 @@ from   = ["*u_fifo.write_gray*", "*u_fifo.read_gray*", "*u_rst_sync_core.u_sync.
           "*u_rst_sync_channel.u_sync.sync_out*", "*request_toggle*", "*stray_toggle*"]
 reason = "Gray pointers, request and stray-beat toggles, and each reset's synchronized copy for the other domain"
 
+# The top bit of a Gray count equals the top bit of its binary count, and
+# synthesis keeps one register for both, so that bit leaves under the
+# binary pointer's name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_fifo.read_binary[3]", "*u_fifo.write_binary[3]"]
+reason = "top bit of each FIFO Gray pointer, merged with the binary pointer's top bit by synthesis"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["*u_fifo.memory*"]

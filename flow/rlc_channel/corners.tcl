@@ -7,6 +7,11 @@
 # Corners
 # ============================================================================
 
+# The constraints are kept in the classes of "ICC II 4 timing setup (MCMM)",
+# section "分类的约束" (constraint classes): mode files (clocks, case analysis,
+# exceptions), the corner file (derates), and interface files (port delays,
+# drivers, loads), read in that order for each mode and corner.
+#
 # Set up as in "Multi-corner timing analysis", section "Defining corners":
 # every corner has its own Liberty. ss is the slow corner and ff the fast
 # one, tt is informational. A stage that needs fewer corners sets the list

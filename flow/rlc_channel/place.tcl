@@ -110,4 +110,22 @@ close $summary
 # Save
 # ============================================================================
 
+# Repair and tie buffers arrive after the grid was connected
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+puts "place: $unconnected supply pins unconnected"
+if {$unconnected > 0} {
+  error "place: every supply pin must be on VDD or VSS"
+}
+
 write_db build/rlc_channel/4_place.odb
