@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# finback_rlc.mk
+# Top-level stages, included by the root Makefile
+# ----------------------------------------------------------------------------
+
+TOP           := build/finback_rlc
+TOP_ORFS      := $(abspath $(TOP)/orfs)
+TOP_FLOW      := flow/finback_rlc
+TOP_SDC       := constraints/finback_rlc
+TOP_RESULTS   := $(TOP_ORFS)/results/asap7/finback_rlc/base
+CHANNEL_VIEWS ?= build/rlc_channel/abstract
+
+TOP_FUNC_SDC  := $(TOP_SDC)/func_mode.sdc $(TOP_SDC)/corners.sdc $(TOP_SDC)/func_interface.sdc $(TOP_SDC)/global.sdc
+TOP_SHIFT_SDC := $(TOP_SDC)/shift_mode.sdc $(TOP_SDC)/corners.sdc $(TOP_SDC)/shift_interface.sdc $(TOP_SDC)/global.sdc
+TOP_RTL       := $(sort $(wildcard rtl/*.sv))
+TOP_VIEWS     := $(CHANNEL_VIEWS)/rlc_channel.lef \
+                 $(foreach corner,ss tt ff,$(CHANNEL_VIEWS)/rlc_channel_$(corner).lib)
+TOP_STAGE     := CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) QT_QPA_PLATFORM=offscreen $(OPENROAD)
+
+# DFFHQx4 has no scan twin and can only be added on make's command line,
+# because the platform assigns DONT_USE_CELLS with '='.
+TOP_ORFS_ARGS := -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+  WORK_HOME=$(TOP_ORFS) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
+
+.PHONY: synth-top floorplan-top pdn-top place-top check-floorplan-top
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Each stamp holds the hashes of its stage's inputs and is rewritten only
+# when they change. The partition is a black box in synthesis, so its views
+# enter the hashes from the floorplan on.
+$(eval $(call content_stamp,$(TOP)/stamps/synth.sha,$(TOP_RTL) $(TOP_SDC)/func_mode.sdc $(TOP_FLOW)/config.mk))
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth.sha
+	@mkdir -p $(TOP)/logs
+	$(MAKE) $(TOP_ORFS_ARGS) clean_synth
+	TMPDIR=/tmp $(MAKE) $(TOP_ORFS_ARGS) do-yosys-canonicalize do-yosys > $(TOP)/logs/1_synth.log 2>&1
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	cp $(TOP_ORFS)/reports/asap7/finback_rlc/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+
+synth-top: $(TOP)/1_synth.v
+
+# ============================================================================
+# Floorplan, pins and scan flops
+# ============================================================================
+
+$(eval $(call content_stamp,$(TOP)/stamps/floorplan.sha,$(TOP)/1_synth.v $(TOP_VIEWS) $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_replace.tcl))
+
+$(TOP)/stamps/floorplan.sha: $(TOP)/1_synth.v
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan.sha
+	@mkdir -p $(TOP)/logs
+	$(TOP_STAGE) $(TOP_FLOW)/floorplan.tcl > $(TOP)/logs/2_floorplan.log 2>&1
+
+floorplan-top: $(TOP)/2_floorplan.odb
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+$(eval $(call content_stamp,$(TOP)/stamps/pdn.sha,$(TOP)/2_floorplan.odb $(TOP_VIEWS) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/pdn.tcl))
+
+$(TOP)/stamps/pdn.sha: $(TOP)/2_floorplan.odb
+$(TOP)/3_pdn.odb: $(TOP)/stamps/pdn.sha
+	$(TOP_STAGE) $(TOP_FLOW)/pdn.tcl > $(TOP)/logs/3_pdn.log 2>&1
+
+pdn-top: $(TOP)/3_pdn.odb
+
+# ============================================================================
+# Placement and scan chains
+# ============================================================================
+
+$(eval $(call content_stamp,$(TOP)/stamps/place.sha,$(TOP)/3_pdn.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl))
+
+$(TOP)/stamps/place.sha: $(TOP)/3_pdn.odb
+$(TOP)/4_place.odb: $(TOP)/stamps/place.sha
+	$(TOP_STAGE) $(TOP_FLOW)/place.tcl > $(TOP)/logs/4_place.log 2>&1
+
+place-top: $(TOP)/4_place.odb
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+
+check-floorplan-top: $(TOP)/4_place.odb
+	$(TOP_STAGE) scripts/check_floorplan_top.tcl

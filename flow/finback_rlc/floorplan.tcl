@@ -1,0 +1,232 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Top outline, partition row, SRAM columns and register channels
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design finback_rlc
+
+foreach constraint {func_mode corners func_interface global} {
+  read_sdc $project_root/constraints/finback_rlc/$constraint.sdc
+}
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Sizes
+# ============================================================================
+
+proc width_of {name} {
+  ord::dbu_to_microns [[[[ord::get_db_block] findInst $name] getMaster] getWidth]
+}
+proc height_of {name} {
+  ord::dbu_to_microns [[[[ord::get_db_block] findInst $name] getMaster] getHeight]
+}
+proc snap_up {value pitch} {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+
+set partition_width  [width_of u_channel0]
+set partition_height [height_of u_channel0]
+set group_width      [width_of u_gb_sram0/u_macro]
+set merged_width     [width_of u_mb_sram0/u_macro]
+set macro_height     [expr {max([height_of u_gb_sram0/u_macro], [height_of u_mb_sram0/u_macro])}]
+
+set site_width 0.054
+set row_height 0.27
+
+# Margins in um
+set partition_gap    12.0
+set side_margin      14.0
+set south_band        5.4
+set macro_gap         2.7
+set register_channel 12.0
+set north_band       32.4
+set core_inset        1.08
+
+# The partition's signal pins must land on the top's routing tracks, so its
+# origin steps on the least common multiple of the pitches of its pin layers.
+# The pitch is rounded down, so no channel between partitions exceeds 12 um.
+proc greatest_divisor {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set grid_x 1
+set grid_y 1
+foreach mterm [[[$block findInst u_channel0] getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      set pitch [$layer getPitch]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set grid_x [expr {$grid_x * $pitch / [greatest_divisor $grid_x $pitch]}]
+      } else {
+        set grid_y [expr {$grid_y * $pitch / [greatest_divisor $grid_y $pitch]}]
+      }
+    }
+  }
+}
+set grid_x [ord::dbu_to_microns $grid_x]
+set grid_y [ord::dbu_to_microns $grid_y]
+puts "Partition placement grid $grid_x x $grid_y um"
+
+set partition_pitch [expr {floor(($partition_width + $partition_gap) / $grid_x + 1e-6) * $grid_x}]
+set partition_x0    [snap_up $side_margin $grid_x]
+set south_band      [snap_up $south_band $grid_y]
+set column_width    [expr {$group_width + $register_channel + $merged_width}]
+set macro_row_y     [expr {$south_band + $partition_height + $macro_gap}]
+set die_width       [snap_up [expr {$partition_x0 + 7 * $partition_pitch + $partition_width + $side_margin}] $site_width]
+set die_height      [snap_up [expr {$macro_row_y + $macro_height + $north_band}] $row_height]
+
+puts [format "Die %.3f x %.3f um, partition %.3f x %.3f um on a %.3f um pitch, column %.3f um" \
+  $die_width $die_height $partition_width $partition_height $partition_pitch $column_width]
+
+# ============================================================================
+# Outline and rows
+# ============================================================================
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Signals stop at M7, because M8 and M9 carry the supply grid alone
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ============================================================================
+# Partitions and SRAM columns
+# ============================================================================
+
+# The merged buffer of column c and the group buffer of column c+1 turn
+# their pinless backs to each other. The columns stand on the partitions'
+# pitch unless the partitions are wider than a column plus one register
+# channel. They then close up to 12 um channels, centred on the partition
+# row, because no channel may be wider.
+set row_centre   [expr {$partition_x0 + (7 * $partition_pitch + $partition_width) / 2}]
+set column_pitch [expr {floor(1000 * min($partition_pitch, $column_width + $register_channel)) / 1000}]
+set column_x0    [expr {$row_centre - (7 * $column_pitch + $column_width) / 2}]
+puts [format "Columns on a %.3f um pitch" $column_pitch]
+
+for {set channel 0} {$channel < 8} {incr channel} {
+  set partition_x [expr {$partition_x0 + $channel * $partition_pitch}]
+  set column_x    [expr {$column_x0 + $channel * $column_pitch}]
+  place_macro -macro_name u_channel$channel -location [list $partition_x $south_band] -orientation R0 -exact
+  place_macro -macro_name u_gb_sram$channel/u_macro -location [list $column_x $macro_row_y] -orientation MY
+  place_macro -macro_name u_mb_sram$channel/u_macro \
+    -location [list [expr {$column_x + $group_width + $register_channel}] $macro_row_y] -orientation R0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+# Swapped before the fences below, which hold the new instances
+source $project_root/flow/finback_rlc/scan_replace.tcl
+
+# ============================================================================
+# Register channels and chain links
+# ============================================================================
+
+# Each column's read registers are fenced into the channel between its two
+# SRAMs, beside the macro pins they serve. Its LLR chain link is fenced
+# into a band across the top of the column, from where the chain runs to
+# the port in the north centre.
+set halo_x     1.08
+set halo_y     0.54
+set link_band  8.1
+
+proc fence {name box patterns} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  puts "Fence $name holds [llength [$group getInsts]] cells"
+}
+
+# The fences reach the macro edges, halos included, so a repair buffer that
+# lands in a halo joins the fence beside it and is legalized into its rows.
+for {set channel 0} {$channel < 8} {incr channel} {
+  set group_box  [[$block findInst u_gb_sram$channel/u_macro] getBBox]
+  set merged_box [[$block findInst u_mb_sram$channel/u_macro] getBBox]
+  fence channel$channel [list [$group_box xMax] [$group_box yMin] [$merged_box xMin] [$group_box yMax]] \
+    [list "u_gb_rdreg$channel/*" "u_mb_rdreg$channel/*"]
+  fence link$channel [list [$group_box xMin] [$group_box yMax] \
+      [$merged_box xMax] [expr {[$group_box yMax] + [ord::microns_to_dbu $link_band]}]] \
+    [list "u_llr_link$channel/*"]
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+source $project_root/flow/finback_rlc/pins.tcl
+
+# ============================================================================
+# Tap cells
+# ============================================================================
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+# Rows in the register channels and between the columns are only a few
+# microns long. Give any row segment that ended up without a tap one at its
+# west end, because the well rule applies to every row.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    dict lappend taps_by_row [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach x [dict get $taps_by_row [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    set tap [odb::dbInst_create $block $tap_master row_tap_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr added
+  }
+}
+puts "Tap cells added to untapped row segments: $added"
+
+# ============================================================================
+# Save
+# ============================================================================
+
+write_db $build/2_floorplan.odb
+report_design_area

@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Timing-driven placement, scan stitching and repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/3_pdn.odb
+foreach constraint {func_mode corners func_interface global} {
+  read_sdc $project_root/constraints/finback_rlc/$constraint.sdc
+}
+file mkdir $build/reports
+
+# ============================================================================
+# Parasitics and cell choice
+# ============================================================================
+
+source $platform/setRC.tcl
+# Clock nets are estimated on M5, where the tree will be routed, instead of
+# the platform's average of all layers.
+set_wire_rc -clock -layer M5
+
+# The top needs no SLVT. Scan flops and clock gates come from the netlist
+# and are never inserted or resized by repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# Nets with a pin in a fence are held back from the rebuffering inside
+# timing-driven placement. It finds no legal buffer site beside a fenced
+# pin and stops with RSZ-2008. repair_design buffers these nets below.
+set block  [ord::get_db_block]
+set fenced {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set fenced [$net getName] $net
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}
+puts "Nets with a pin in a fence: [dict size $fenced]"
+
+global_placement -timing_driven -density 0.60
+
+dict for {name net} $fenced {
+  $net setDoNotTouch 0
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source $project_root/flow/finback_rlc/scan_stitch.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The fences are lifted while repair inserts buffers, because the resizer
+# finds no legal site beside a fenced load either, and set again before
+# legalization.
+set fences {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set box    [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach inst [$group getInsts] {
+    lappend members [$inst getName]
+    $group removeInst $inst
+    $region removeInst $inst
+  }
+  lappend fences [list [$group getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+repair_design
+repair_timing -setup
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+# Each fence takes back its cells and every repair buffer that landed
+# inside it, so those stay beside the registers they serve.
+set joined 0
+foreach fence $fences {
+  lassign $fence name box members
+  lassign $box x_min y_min x_max y_max
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x_min $y_min $x_max $y_max
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  # Repair may have removed a buffer that synthesis had put in the fence
+  foreach name $members {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $region addInst $inst
+      $group addInst $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+      $region addInst $inst
+      $group addInst $inst
+      incr joined
+    }
+  }
+}
+puts "Repair cells that joined a fence: $joined"
+
+# Buffers that global placement left over a partition lie up to 48 um from
+# the nearest row, beyond the legalizer's default reach.
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Setup is worst at the slow corner and hold at the fast one
+report_worst_slack -max -digits 1 >  $build/reports/4_place_summary.txt
+report_tns -max -digits 1         >> $build/reports/4_place_summary.txt
+report_worst_slack -min -digits 1 >> $build/reports/4_place_summary.txt
+report_checks -path_delay max -scenes ss -path_group core_clk -group_path_count 50 -endpoint_path_count 1 \
+  -format end > $build/reports/4_place_endpoints.txt
+report_checks -path_delay max -scenes ss -path_group core_clk -group_path_count 5 -fields {slew capacitance fanout} \
+  -digits 1 > $build/reports/4_place_paths.txt
+report_design_area
+
+# Instance counts
+set counts [dict create cells 0 taps 0 slvt 0 flops 0 area 0.0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    dict incr counts slvt
+  }
+  if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+    dict incr counts flops
+  }
+  dict set counts area [expr {[dict get $counts area] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set summary [open $build/reports/4_place_summary.txt a]
+puts $summary [format "standard cells %d, tap cells %d, flip-flops %d, SLVT %d, cell area %.1f um2" \
+  [dict get $counts cells] [dict get $counts taps] [dict get $counts flops] [dict get $counts slvt] [dict get $counts area]]
+close $summary
+
+write_db $build/4_place.odb
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+# Cells are drawn only at 0.15 um a pixel or finer. Supply nets are hidden
+# so the fences and cells stay visible.
+save_image -resolution 0.15 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build/4_place.png
