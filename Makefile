@@ -142,7 +142,15 @@ doc/images/rlc_channel_place.png: $(CHANNEL)/4_place.odb scripts/layout_picture.
 	klayout -zz -r scripts/layout_picture.py -rd def=$(CHANNEL)/pictures/4_place.def \
 	  -rd lefs=$(PICTURE_LEFS) -rd png=$@ -rd width=400
 
-pictures: doc/images/rlc_channel_place.png
+doc/images/finback_rlc_place.png: build/finback_rlc/4_place.odb scripts/layout_picture.py
+	@mkdir -p build/finback_rlc/pictures $(@D)
+	echo "read_db build/finback_rlc/4_place.odb; write_def build/finback_rlc/pictures/4_place.def" > build/finback_rlc/pictures/def.tcl
+	$(OPENROAD) build/finback_rlc/pictures/def.tcl > build/finback_rlc/pictures/def.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def=build/finback_rlc/pictures/4_place.def \
+	  -rd lefs=$(PICTURE_LEFS),$(ASAP7_LEF)/fakeram7_256x256.lef,$(ASAP7_LEF)/fakeram_256x128.lef,$(CHANNEL_ABSTRACT)/rlc_channel.lef \
+	  -rd png=$@ -rd width=900 -rd merge=1
+
+pictures: doc/images/rlc_channel_place.png doc/images/finback_rlc_place.png
 
 # ============================================================================
 # Continuous integration

@@ -3,7 +3,7 @@
 # PNG of a placed DEF, cells coloured by module
 # ----------------------------------------------------------------------------
 # klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd lefs=A,B,... -rd png=FILE
-#   [-rd width=PIXELS] [-rd depth=LEVELS]
+#   [-rd width=PIXELS] [-rd depth=LEVELS] [-rd merge=1]
 
 import re
 import pya
@@ -56,6 +56,8 @@ for name, master, x, y, orient in placed:
         group = "macros"
     elif "." in name or "/" in name:
         group = ".".join(name.replace("/", ".").split(".")[:levels])
+        if globals().get("merge", "0") == "1":
+            group = group.rstrip("0123456789")
     else:
         group = "gates"
     boxes.setdefault(group, []).append(pya.DBox(x, y, x + cell_width, y + cell_height))

@@ -1,0 +1,23 @@
+=============
+Run records
+=============
+
+Every run that decided something has a record in this folder. The table
+below lists the implementation runs with the figures that the flow's own
+reports gave; a dash marks a figure that the stage does not produce yet.
+Timing is the slow corner, ``func`` mode, 5% OCV and the specification's
+uncertainty, with ideal clocks before the clock tree.
+
+======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
+Run     Level            Commit       Stage      WNS (ps)    TNS (ns)     Hold (ps)   Ovfl   DRC             Area
+======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
+S1      both             ``cd2371a``  synthesis  --          --           --          --     --              2,875 um2 (partition), 2,650 um2 (top)
+P1      rlc_channel      ``25901f4``  placement  +93.0       0            --          --     --              3,089 um2 cells, 63.18 x 95.04 um
+F1      finback_rlc      ``f189c05``  placement  -697.8      -182.7       +13.6       --     --              86,381 um2 design, 65%
+F2      finback_rlc      ``39dc647``  placement  -12.6       -0.013       +15.3       --     --              4,112 um2 cells, 617.49 x 219.78 um
+======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
+
+The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
+``mutants.rst`` (M1), the partition's whole sign-off run in
+``channel_whole_signoff.rst`` (W1), and the placements in ``channel_placement.rst``
+(P1) and ``top_placement.rst`` (F1, F2).
