@@ -71,7 +71,7 @@ $(CHANNEL)/2_floorplan.odb: $(CHANNEL)/stamps/floorplan.sha
 floorplan-channel: $(CHANNEL)/2_floorplan.odb
 
 # Power grid
-$(eval $(call content_stamp,$(CHANNEL)/stamps/pdn.sha,$(CHANNEL)/2_floorplan.odb $(CHANNEL_FLOW)/pdn.tcl))
+$(eval $(call content_stamp,$(CHANNEL)/stamps/pdn.sha,$(CHANNEL)/2_floorplan.odb $(CHANNEL_FLOW)/pdn.tcl $(CHANNEL_FLOW)/supply_check.tcl))
 
 $(CHANNEL)/3_pdn.odb: $(CHANNEL)/stamps/pdn.sha
 	$(OPENROAD) $(CHANNEL_FLOW)/pdn.tcl > $(CHANNEL)/logs/3_pdn.log 2>&1
@@ -79,12 +79,12 @@ $(CHANNEL)/3_pdn.odb: $(CHANNEL)/stamps/pdn.sha
 pdn-channel: $(CHANNEL)/3_pdn.odb
 
 # Global placement, then the scan stitch, repair and legalization
-$(eval $(call content_stamp,$(CHANNEL)/stamps/global_place.sha,$(CHANNEL)/3_pdn.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/global_place.tcl))
+$(eval $(call content_stamp,$(CHANNEL)/stamps/global_place.sha,$(CHANNEL)/3_pdn.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/global_place.tcl))
 
 $(CHANNEL)/4_1_global_place.odb: $(CHANNEL)/stamps/global_place.sha
 	$(OPENROAD) $(CHANNEL_FLOW)/global_place.tcl > $(CHANNEL)/logs/4_1_global_place.log 2>&1
 
-$(eval $(call content_stamp,$(CHANNEL)/stamps/place.sha,$(CHANNEL)/4_1_global_place.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/place.tcl $(CHANNEL_FLOW)/scan_stitch.tcl))
+$(eval $(call content_stamp,$(CHANNEL)/stamps/place.sha,$(CHANNEL)/4_1_global_place.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/place.tcl $(CHANNEL_FLOW)/scan_stitch.tcl $(CHANNEL_FLOW)/supply_check.tcl))
 
 $(CHANNEL)/4_place.odb: $(CHANNEL)/stamps/place.sha
 	$(OPENROAD) $(CHANNEL_FLOW)/place.tcl > $(CHANNEL)/logs/4_place.log 2>&1

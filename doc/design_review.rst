@@ -95,8 +95,11 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
        between columns and a 22 um register channel, over the 12 um limit.
      - critical
      - Partitions 1.5 times as tall as wide (about 56 x 84 um) with 62 um
-       columns standing on a 68 um pitch.
-     - floorplan check in CI, the top's global route (not yet run)
+       columns standing on a 68 um pitch. As built the partition is 63.18 um
+       wide, so the columns stand on their own 73.97 um pitch, centred on
+       the partition row.
+     - floorplan check in CI, widest channel 12.000 um (run F2); the top's
+       global route (not yet run)
    * - R10
      - 300 ps to the partition pins, read registers 40 ps late and SRAM pins
        100 ps early put read registers at 620 ps with derate and spread the

@@ -470,6 +470,16 @@ the column's top. The north band holds the skid buffers, the decoder and the
 arbiter heads at the port. M7 is the top's highest signal layer, and M8 and
 M9 carry power only.
 
+As built (runs P1 and F2), the partition is 63.18 x 95.04 um with a 1.08 um
+core inset, because the first synthesis at ``LLR_BUFFER_DEPTH`` 3 gave more
+cells than planned (section 13). With the partitions 12 um apart their pitch
+is 75.17 um, which would leave 13.2 um between the backs of neighboring
+62 um columns. The columns therefore stand on their own pitch of 73.97 um,
+centred on the partition row, so that every channel stays at 12 um or less
+and each column sits up to 4.2 um off its partition's centre. The die is
+617.49 x 219.78 um. The links of the LLR chain are fenced at the top of
+their columns. The plan's derivation is kept below for reference.
+
 The die outline follows from this, as derived below.
 
 ============  ==========================================  ============

@@ -68,17 +68,6 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-puts "pdn: $unconnected supply pins unconnected"
-if {$unconnected > 0} {
-  error "pdn: every supply pin must be on VDD or VSS"
-}
+source flow/rlc_channel/supply_check.tcl
 
 write_db build/rlc_channel/3_pdn.odb

@@ -12,21 +12,7 @@ file mkdir build/rlc_channel/reports
 # Constraints and parasitics
 # ============================================================================
 
-foreach sdc {mode_func corner_ocv drivers interface_func} {
-  read_sdc constraints/rlc_channel/$sdc.sdc
-}
-
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-
-# The clock tree will run on M5, well below the platform's clock wire
-# resistance.
-set_wire_rc -clock -layer M5
-
-set_routing_layers -signal M2-M6 -clock M4-M6
-
-# The kit's list plus DFFHQx4, which has no scan twin. Scan flops and clock
-# gates are placed by the flow, never by repair.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+source flow/rlc_channel/placement_setup.tcl
 
 # ============================================================================
 # Scan chains
@@ -115,17 +101,6 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-puts "place: $unconnected supply pins unconnected"
-if {$unconnected > 0} {
-  error "place: every supply pin must be on VDD or VSS"
-}
+source flow/rlc_channel/supply_check.tcl
 
 write_db build/rlc_channel/4_place.odb
