@@ -132,4 +132,10 @@ Run time under sign-off     34 to 35 s          33.1 s top, 36.5 s partition
 The survivors left are top 26, 96 and 108 and partition 20, 95 and 104, as
 described above.
 
-Not run: seed sweeps of the new cases, gate-level simulation, coverage.
+The CI run C1 (commit ``39dc647``, after the port buffer's ready copies went
+in) drew the same mutants at both levels. The top's survivors came back
+under their first numbers, 26, 95 and 105, and the partition's as 20, 95 and
+104. Both checks passed with the same counts as above.
+
+Not run: seed sweeps of the new cases. Gate-level simulation and coverage
+were run in the partition's whole sign-off run W1 and passed.

@@ -1,0 +1,30 @@
+==================================
+Run C1: first full CI run
+==================================
+
+``.ci/run`` was run on a fresh clone of commit ``39dc647`` with an empty
+``HOME`` and ``CI=true``, as CI runs it. It installed pytest and ran
+``make ci``, which built both levels from the committed files alone. It took
+20 minutes 39 seconds (94 minutes of processor time). The steps gave the
+results below.
+
+======================  ==========  ===========================================
+Step                    Time        Result
+======================  ==========  ===========================================
+model                   3 s         70 model tests pass
+lock                    1 s         pass
+function_top            481 s       lock, design, bench (12 runs), mutants pass
+function_channel        488 s       lock, design, bench (12 runs), mutants pass
+flow_channel            433 s       synthesis to placement and views
+floorplan_channel       5 s         every floorplan and scan target held
+early_channel           56 s        SIGNOFF PARTIAL, nothing failed
+flow_top                638 s       synthesis to placement on the views
+floorplan_top           11 s        every floorplan and scan target held
+early_top               81 s        SIGNOFF PARTIAL, nothing failed
+======================  ==========  ===========================================
+
+The last line was ``ci: 10 passed, 0 failed``. The placed figures equal those
+of runs P1 and F2 to the last digit (partition WNS +93.0 ps, top WNS
+-12.6 ps, 33,411 top cells), so the flow repeats exactly at 4 threads from
+a clean checkout. The bench's ``release_cycles`` was 256 at both levels, and
+the mutant checks caught 29 of 30 and 18 of 20 at both levels.

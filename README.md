@@ -38,7 +38,7 @@ Open:
 - the top's last endpoint at -12.6 ps (command bus to partition 7) and the
   hold buffers, skew and insertion targets, which need the clock tree;
 - mutants that no bench can show (runs M1 and W1): partition 20, 95 and 104,
-  top 26, 96 and 108; partition mutant 104 (a FIFO read side not cleared on a
+  top 26, 95 and 105 (as drawn in CI run C1); partition mutant 104 (a FIFO read side not cleared on a
   reset) is argued, not proved, to be invisible at the ports;
 - the top holds about twice the planned 17,000 cells (LLR chain repeaters
   and the end links' tie cells), and the die is 617.5 um wide instead of
@@ -56,9 +56,9 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup, partition (placed) | WNS >= -44 ps at placement, 0 at sign-off | +93.0 ps | P1, `25901f4` |
-| core_clk setup, top (placed) | WNS >= -44 ps at placement, 0 at sign-off | -12.6 ps (1 endpoint) | F2, `39dc647` |
-| Release of a page | <= 256 cycles | 256 | B1, `f189c05` |
+| core_clk setup, partition (placed) | WNS >= -44 ps at placement, 0 at sign-off | +93.0 ps | P1 `25901f4`, C1 `39dc647` |
+| core_clk setup, top (placed) | WNS >= -44 ps at placement, 0 at sign-off | -12.6 ps (1 endpoint) | F2, C1 `39dc647` |
+| Release of a page | <= 256 cycles | 256 | B1 `f189c05`, C1 `39dc647` |
 | Partition outline | 1.5:1 | 63.18 x 95.04 um, 1.504 | P1, `25901f4` |
 | Starting utilization | 57% | 56.9% | P1, `25901f4` |
 | M6 tracks left to the top | at least a third | 496 of 1,485 (33.4%) | P1, `25901f4` |
@@ -71,8 +71,8 @@ are estimates.
 | Instances as placed | about 217,000 | 239,147 (8 x 23,327 + 52,515 + 16 SRAMs) | P1, F2 |
 | Partition cells at first synthesis | about 25,000 | 23,649 (depth 3) | S1, `cd2371a` |
 | Top cells at first synthesis | about 17,000 | 18,670 | S1, `cd2371a` |
-| Mutants caught, top | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | M1, `e176a80` |
-| Mutants caught, partition | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | M1, `e176a80` |
+| Mutants caught, top | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | C1, `39dc647` |
+| Mutants caught, partition | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | C1, `39dc647` |
 | Coverage, lines and branches | >= 90% | pass | W1, `25901f4` |
 | core_clk skew / insertion | 100 ps / 600 ps | not yet run (no clock tree) | |
 | ch_clk skew / insertion | 80 ps / 350 ps | not yet run | |
