@@ -15,7 +15,7 @@ S1      both             ``cd2371a``  synthesis  --          --           --    
 P1      rlc_channel      ``25901f4``  placement  +93.0       0            --          --     --              3,089 um2 cells, 63.18 x 95.04 um
 F1      finback_rlc      ``f189c05``  placement  -697.8      -182.7       +13.6       --     --              86,381 um2 design, 65%
 F2      finback_rlc      ``39dc647``  placement  -12.6       -0.013       +15.3       --     --              4,112 um2 cells, 617.49 x 219.78 um
-C1      both             ``39dc647``  placement  +93.0 / -12.6  0 / -0.013  --       --     --              as P1 and F2, from a clean checkout
+C1      both             ``39dc647``  placement  +93/-12.6   0/-0.013     --          --     --              as P1 and F2, from a clean checkout
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
