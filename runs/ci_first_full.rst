@@ -28,3 +28,9 @@ of runs P1 and F2 to the last digit (partition WNS +93.0 ps, top WNS
 -12.6 ps, 33,411 top cells), so the flow repeats exactly at 4 threads from
 a clean checkout. The bench's ``release_cycles`` was 256 at both levels, and
 the mutant checks caught 29 of 30 and 18 of 20 at both levels.
+
+The CI driver was also run once on a bad input: a clone with one digit of
+``tests/cases/vec_tables.hex`` changed, and ``make`` and ``signoff`` replaced
+by stubs that succeed at once. The model step failed on two tests
+(``test_vectors_match_generator``, ``test_vectors_agree_with_model``), the
+driver printed ``ci: 9 passed, 1 failed`` and exited 1.
