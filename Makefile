@@ -126,6 +126,18 @@ check-floorplan: check-floorplan-channel $(if $(wildcard flow/finback_rlc.mk),ch
 -include flow/finback_rlc.mk
 
 # ============================================================================
+# Simulation checks
+# ============================================================================
+
+.PHONY: scan-shift-sim xcheck-sim
+
+scan-shift-sim: $(CHANNEL)/4_place.odb $(TOP)/4_place.odb
+	python3 scripts/scan_shift_sim.py
+
+xcheck-sim:
+	python3 scripts/xcheck_sim.py
+
+# ============================================================================
 # Layout pictures
 # ============================================================================
 

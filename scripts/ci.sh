@@ -24,8 +24,9 @@ step() {
 }
 
 # Reference model and locked limits
-step model 300 python3 -m pytest -q tests/test_model.py
-step lock  120 signoff lock
+step model  300 python3 -m pytest -q tests/test_model.py
+step lock   120 signoff lock
+step xcheck 600 make xcheck-sim
 
 # Function lane: design, bench and mutants at both levels
 function_lane() {
@@ -41,6 +42,7 @@ flow_lane() {
   step flow_top          3600 make place-top
   step floorplan_top      300 make check-floorplan-top
   step early_top         1800 signoff run signoff/finback_rlc.toml --early build/finback_rlc/4_place.odb --out "$out/finback_rlc_early"
+  step scan_shift         900 make scan-shift-sim
 }
 
 function_lane &
@@ -52,7 +54,7 @@ wait $function_pid $flow_pid
 # Summary
 passed=$(grep -l '^PASS' "$out"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$out"/*.result | wc -l)
-expected=10
+expected=12
 missing=$((expected - passed - failed))
 for result in "$out"/*.result; do
   if grep -q '^FAIL' "$result"; then
