@@ -30,7 +30,10 @@ Closed at this stage:
 - the bench: 12 runs pass at both levels, `release_cycles` 256 (run B1);
   the mutant checks pass at both levels (run M1);
 - placement of both levels within 5% of the period at the slow corner
-  (runs P1 and F2), with the floorplan and scan targets held by script.
+  (runs P1 and F2), with the floorplan and scan targets held by script;
+- a scan shift simulation through all sixteen chains of the placed
+  netlists and a four-state RTL simulation with no control output unknown
+  after reset, both in CI.
 
 Open:
 - clock trees, routing, GDS, the hand-off views and every check that needs
@@ -106,11 +109,12 @@ verdict SIGNOFF PASS counts as signed off.
 ## Test command
 
 `make ci` is the test command, and `.ci/run` installs what it needs and calls
-it. It runs the model tests and the lock comparison, then two lanes side by
-side: the bench and mutant checks of both levels, and the partition's flow
+it. It runs the model tests, the lock comparison and the four-state RTL
+simulation, then two lanes side by side: the bench and mutant checks of both levels, and the partition's flow
 through placement with its floorplan and scan check and early sign-off, then
 the top's synthesis and placement on the partition's views with its check and
-early sign-off. The early runs fail on an unconstrained endpoint or a
+early sign-off, and the scan shift simulation through all sixteen chains of
+the placed netlists. The early runs fail on an unconstrained endpoint or a
 constraint that matches nothing, placement stops on an illegal macro or an
 unconnected supply pin, and the floorplan checks exit non-zero on a miss. It
 ends with `ci: N passed, N failed`.
@@ -123,5 +127,7 @@ ends with `ci: N passed, N failed`.
 | `make abstract-channel` | partition LEF and Liberty at ss, tt and ff for the top |
 | `make place-top` | top synthesis, floorplan, grid, placement and stitching on the partition's views |
 | `make check-floorplan` | floorplan and scan target checks of both levels |
+| `make scan-shift-sim` | a pattern shifted through every scan chain of both placed netlists |
+| `make xcheck-sim` | four-state RTL simulation: no control output unknown after reset |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make ci` | the CI steps above |
