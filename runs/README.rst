@@ -16,10 +16,11 @@ P1      rlc_channel      ``25901f4``  placement  +93.0       0            --    
 F1      finback_rlc      ``f189c05``  placement  -697.8      -182.7       +13.6       --     --              86,381 um2 design, 65%
 F2      finback_rlc      ``39dc647``  placement  -12.6       -0.013       +15.3       --     --              4,112 um2 cells, 617.49 x 219.78 um
 C1      both             ``39dc647``  placement  +93/-12.6   0/-0.013     --          --     --              as P1 and F2, from a clean checkout
+C2      both             ``0ce4118``  placement  +93/-12.6   0/-0.013     --          --     --              as C1, with the simulation checks
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
 ``mutants.rst`` (M1), the partition's whole sign-off run in
 ``channel_whole_signoff.rst`` (W1), and the placements in ``channel_placement.rst``
-(P1) and ``top_placement.rst`` (F1, F2), and the first full CI run in
-``ci_first_full.rst`` (C1).
+(P1) and ``top_placement.rst`` (F1, F2), and the full CI runs in
+``ci_first_full.rst`` (C1, C2).

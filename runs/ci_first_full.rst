@@ -34,3 +34,10 @@ The CI driver was also run once on a bad input: a clone with one digit of
 by stubs that succeed at once. The model step failed on two tests
 (``test_vectors_match_generator``, ``test_vectors_agree_with_model``), the
 driver printed ``ci: 9 passed, 1 failed`` and exited 1.
+
+Run C2 repeated the CI run on commit ``0ce4118``, which adds the four-state
+RTL simulation and the scan shift simulation to the steps. All 12 steps
+passed (``ci: 12 passed, 0 failed``) in 27 minutes 38 seconds, on a machine
+that was also running a routing job: xcheck 37 s, flow_channel 521 s,
+function_top 542 s, function_channel 599 s, flow_top 766 s, scan_shift
+136 s.
