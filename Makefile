@@ -108,6 +108,24 @@ $(CHANNEL_VIEW_FILES) &: $(CHANNEL)/stamps/abstract.sha
 
 abstract-channel: $(CHANNEL_VIEW_FILES)
 
+# Clock tree, then setup and hold repair
+.PHONY: cts-channel global-route-channel
+
+$(eval $(call content_stamp,$(CHANNEL)/stamps/cts.sha,$(CHANNEL)/4_place.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_FLOW)/stage_report.tcl $(CHANNEL_FLOW)/supply_check.tcl))
+
+$(CHANNEL)/5_cts.odb: $(CHANNEL)/stamps/cts.sha
+	$(OPENROAD) $(CHANNEL_FLOW)/cts.tcl > $(CHANNEL)/logs/5_cts.log 2>&1
+
+cts-channel: $(CHANNEL)/5_cts.odb
+
+# Global routing and repair on its parasitics
+$(eval $(call content_stamp,$(CHANNEL)/stamps/global_route.sha,$(CHANNEL)/5_cts.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/global_route.tcl $(CHANNEL_FLOW)/stage_report.tcl $(CHANNEL_FLOW)/supply_check.tcl))
+
+$(CHANNEL)/6_1_global_route.odb: $(CHANNEL)/stamps/global_route.sha
+	$(OPENROAD) $(CHANNEL_FLOW)/global_route.tcl > $(CHANNEL)/logs/6_1_global_route.log 2>&1
+
+global-route-channel: $(CHANNEL)/6_1_global_route.odb
+
 # ============================================================================
 # Checks
 # ============================================================================

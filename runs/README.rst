@@ -17,10 +17,12 @@ F1      finback_rlc      ``f189c05``  placement  -697.8      -182.7       +13.6 
 F2      finback_rlc      ``39dc647``  placement  -12.6       -0.013       +15.3       --     --              4,112 um2 cells, 617.49 x 219.78 um
 C1      both             ``39dc647``  placement  +93/-12.6   0/-0.013     --          --     --              as P1 and F2, from a clean checkout
 C2      both             ``0ce4118``  placement  +93/-12.6   0/-0.013     --          --     --              as C1, with the simulation checks
+T1      rlc_channel      ``0ce4118``  global rt  +43.5       0            +8.0 (ff)   0      --              3,346 um2 cells after the tree, 59.2%
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
 ``mutants.rst`` (M1), the partition's whole sign-off run in
 ``channel_whole_signoff.rst`` (W1), and the placements in ``channel_placement.rst``
-(P1) and ``top_placement.rst`` (F1, F2), and the full CI runs in
-``ci_first_full.rst`` (C1, C2).
+(P1) and ``top_placement.rst`` (F1, F2), the full CI runs in
+``ci_first_full.rst`` (C1, C2), and the partition's clock tree and global
+route in ``channel_cts_global_route.rst`` (T1).

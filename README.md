@@ -36,8 +36,11 @@ Closed at this stage:
   after reset, both in CI.
 
 Open:
-- clock trees, routing, GDS, the hand-off views and every check that needs
-  them (`signoff/pending`);
+- the partition has a clock tree and a global route with no overflow (run
+  T1), but its core_clk insertion is 288 ps against 250, and detailed routing
+  was stopped at its time box; the top has no clock tree; routing, GDS, the
+  hand-off views and every check that needs them are open
+  (`signoff/pending`);
 - the top's last endpoint at -12.6 ps (command bus to partition 7) and the
   hold buffers, skew and insertion targets, which need the clock tree;
 - mutants that no bench can show (runs M1 and W1): partition 20, 95 and 104,
@@ -77,9 +80,10 @@ are estimates.
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | C1, `39dc647` |
 | Mutants caught, partition | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | C1, `39dc647` |
 | Coverage, lines and branches | >= 90% | pass | W1, `25901f4` |
-| core_clk skew / insertion | 100 ps / 600 ps | not yet run (no clock tree) | |
-| ch_clk skew / insertion | 80 ps / 350 ps | not yet run | |
-| Hold buffers | < 10% of cell area | not yet run | |
+| core_clk skew / insertion, flat | 100 ps / 600 ps | not yet run (no top clock tree) | |
+| core_clk insertion inside the partition | 250 ps | 288 ps at SS, 63 ps spread (missed) | T1, `0ce4118` |
+| ch_clk skew / insertion | 80 ps / 350 ps | partition 24 ps / 137 ps at SS | T1, `0ce4118` |
+| Hold buffers | < 10% of cell area | partition 4.27%; top not yet run | T1, `0ce4118` |
 | Static IR drop | 3% (1% partition, 2% top) | not yet run | |
 
 ## Repository
@@ -125,6 +129,7 @@ ends with `ci: N passed, N failed`.
 |---|---|
 | `make place-channel` | partition synthesis, floorplan, grid, scan swap, placement and stitching |
 | `make abstract-channel` | partition LEF and Liberty at ss, tt and ff for the top |
+| `make cts-channel`, `make global-route-channel` | partition clock tree with timing repair, then global routing |
 | `make place-top` | top synthesis, floorplan, grid, placement and stitching on the partition's views |
 | `make check-floorplan` | floorplan and scan target checks of both levels |
 | `make scan-shift-sim` | a pattern shifted through every scan chain of both placed netlists |
