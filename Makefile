@@ -91,18 +91,20 @@ $(CHANNEL)/4_place.odb: $(CHANNEL)/stamps/place.sha
 
 place-channel: $(CHANNEL)/4_place.odb
 
-# Abstract views for the top, one corner a session
+# Abstract views for the top, one corner a session, from the routed
+# partition and its SPEF
 CHANNEL_ABSTRACT        := $(CHANNEL)/abstract
-CHANNEL_ABSTRACT_SOURCE ?= $(CHANNEL)/4_place.odb
+CHANNEL_ABSTRACT_SOURCE ?= $(CHANNEL)/6_final.odb
+CHANNEL_ABSTRACT_SPEF   ?= $(CHANNEL)/6_final.spef
 CHANNEL_VIEW_FILES      := $(CHANNEL_ABSTRACT)/rlc_channel.lef \
                            $(foreach corner,ss tt ff,$(CHANNEL_ABSTRACT)/rlc_channel_$(corner).lib)
 
-$(eval $(call content_stamp,$(CHANNEL)/stamps/abstract.sha,$(CHANNEL_ABSTRACT_SOURCE) $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/abstract.tcl))
+$(eval $(call content_stamp,$(CHANNEL)/stamps/abstract.sha,$(CHANNEL_ABSTRACT_SOURCE) $(CHANNEL_ABSTRACT_SPEF) $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/abstract.tcl))
 
 $(CHANNEL_VIEW_FILES) &: $(CHANNEL)/stamps/abstract.sha
 	@mkdir -p $(CHANNEL_ABSTRACT)
 	for corner in ss tt ff; do \
-	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) ABSTRACT_SPEF=$(CHANNEL_ABSTRACT_SPEF) ABSTRACT_CORNER=$$corner \
 	    $(OPENROAD) $(CHANNEL_FLOW)/abstract.tcl > $(CHANNEL)/logs/5_abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -125,6 +127,46 @@ $(CHANNEL)/6_1_global_route.odb: $(CHANNEL)/stamps/global_route.sha
 	$(OPENROAD) $(CHANNEL_FLOW)/global_route.tcl > $(CHANNEL)/logs/6_1_global_route.log 2>&1
 
 global-route-channel: $(CHANNEL)/6_1_global_route.odb
+
+# Detailed routing, antenna repair and fill, on more threads than the other
+# stages; the thread count is pinned as well.
+ROUTE_THREADS ?= 8
+.PHONY: route-channel final-channel gds-channel views-channel
+
+$(eval $(call content_stamp,$(CHANNEL)/stamps/route.sha,$(CHANNEL)/6_1_global_route.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/route.tcl $(CHANNEL_FLOW)/supply_check.tcl))
+
+$(CHANNEL)/6_route.odb: $(CHANNEL)/stamps/route.sha
+	openroad -exit -no_init -threads $(ROUTE_THREADS) $(CHANNEL_FLOW)/route.tcl > $(CHANNEL)/logs/6_route.log 2>&1
+
+route-channel: $(CHANNEL)/6_route.odb
+
+# Extraction, routed reports, netlist and DEF
+$(eval $(call content_stamp,$(CHANNEL)/stamps/final.sha,$(CHANNEL)/6_route.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/final.tcl $(CHANNEL_FLOW)/stage_report.tcl))
+
+$(CHANNEL)/6_final.odb: $(CHANNEL)/stamps/final.sha
+	CHANNEL_RESULTS=$(CHANNEL_RESULTS) $(OPENROAD) $(CHANNEL_FLOW)/final.tcl > $(CHANNEL)/logs/6_final.log 2>&1
+
+$(CHANNEL)/6_final.spef $(CHANNEL)/6_final.v: $(CHANNEL)/6_final.odb
+
+final-channel: $(CHANNEL)/6_final.odb
+
+# GDS, merged by the flow's KLayout script from the DEF in its results folder
+$(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.odb
+	$(MAKE) $(CHANNEL_ORFS_ARGS) do-gds > $(CHANNEL)/logs/6_gds.log 2>&1
+	cp $(CHANNEL_RESULTS)/6_final.gds $@
+
+gds-channel: $(CHANNEL)/6_final.gds
+
+# Hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC and GDS
+CHANNEL_HANDOFF := $(CHANNEL)/handoff
+
+views-channel: $(CHANNEL_VIEW_FILES) $(CHANNEL)/6_final.gds $(CHANNEL)/6_final.spef $(CHANNEL)/6_final.v
+	@mkdir -p $(CHANNEL_HANDOFF)
+	cp $(CHANNEL_VIEW_FILES) $(CHANNEL)/6_final.gds $(CHANNEL)/6_final.spef $(CHANNEL_HANDOFF)/
+	cp $(CHANNEL)/6_final.v $(CHANNEL_HANDOFF)/rlc_channel.v
+	cat $(CHANNEL_SYNTH_SDC) > $(CHANNEL_HANDOFF)/rlc_channel_func.sdc
+	cat $(CHANNEL_SDC)/mode_shift.sdc $(CHANNEL_SDC)/corner_ocv.sdc $(CHANNEL_SDC)/drivers.sdc \
+	  $(CHANNEL_SDC)/interface_shift.sdc > $(CHANNEL_HANDOFF)/rlc_channel_shift.sdc
 
 # ============================================================================
 # Checks
@@ -154,6 +196,22 @@ scan-shift-sim: $(CHANNEL)/4_place.odb $(TOP)/4_place.odb
 
 xcheck-sim:
 	python3 scripts/xcheck_sim.py
+
+.PHONY: scan-shift-sim-final
+
+scan-shift-sim-final: $(CHANNEL)/6_final.odb $(TOP)/6_final.odb
+	python3 scripts/scan_shift_sim.py --stage 6_final --work build/simchecks/scan_shift_final
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+.PHONY: signoff
+
+# Every level from a clean checkout to GDS, then the sign-off command and
+# the project's own scripts. It takes hours and runs outside CI.
+signoff:
+	scripts/signoff_all.sh
 
 # ============================================================================
 # Layout pictures

@@ -591,3 +591,11 @@ plan's outline. The columns keep their 62 um, so the partitions' pitch and the
 gap between the backs of neighboring columns grow by the same amount (to
 about 11 um, still within the 12 um channel limit), and the die grows to
 about 595 um wide. The outline is taken from the placed partition's views.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit ``f1582ea``, the RTL of the top's placement
+(run F2) and of every later run. Any later change to ``rtl/`` must name the
+report, review finding or failing test that requires it, in its commit
+message and in the run record that follows it.

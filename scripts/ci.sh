@@ -28,13 +28,17 @@ step model  300 python3 -m pytest -q tests/test_model.py
 step lock   120 signoff lock
 step xcheck 600 make xcheck-sim
 
-# Function lane: design, bench and mutants at both levels
+# Function lane: design, bench, mutants and coverage at both levels
 function_lane() {
-  step function_top     3600 signoff run signoff/finback_rlc.toml --only lock,design,bench,mutants -j 6 --out "$out/finback_rlc_function"
-  step function_channel 3600 signoff run signoff/rlc_channel.toml --only lock,design,bench,mutants -j 6 --out "$out/rlc_channel_function"
+  step function_top     3600 signoff run signoff/finback_rlc.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/finback_rlc_function"
+  step function_channel 3600 signoff run signoff/rlc_channel.toml --only lock,design,bench,mutants,coverage -j 6 --out "$out/rlc_channel_function"
 }
 
-# Flow lane: the partition through placement, then the top on its views
+# Flow lane: the partition through placement, then the top on its views.
+# CI takes the views from the placed partition, since routing it takes an
+# hour.
+export CHANNEL_ABSTRACT_SOURCE=build/rlc_channel/4_place.odb
+export CHANNEL_ABSTRACT_SPEF=
 flow_lane() {
   step flow_channel      3600 make place-channel abstract-channel
   step floorplan_channel  300 make check-floorplan-channel

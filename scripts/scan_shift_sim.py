@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # scan_shift_sim.py
-# Scan shift simulation through every chain of the placed netlists
+# Scan shift simulation through every chain of a level
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -299,13 +299,13 @@ endmodule
 # One level
 # ============================================================================
 
-def check_level(level, work, library, netlist_path=None, report_path=None):
+def check_level(level, work, library, stage, netlist_path=None, report_path=None):
     print(f"{level}:")
     setting = LEVELS[level]
     work = work / level
     work.mkdir(parents=True, exist_ok=True)
 
-    database = ROOT / f"build/{level}/4_place.odb"
+    database = ROOT / f"build/{level}/{stage}.odb"
     if not database.is_file():
         raise CheckFailure(f"database {database} missing")
     for stale in ("netlist.v", "macros.txt", "scan_out.txt"):
@@ -392,10 +392,11 @@ def check_level(level, work, library, netlist_path=None, report_path=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed netlists")
+    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed or routed netlists")
     parser.add_argument("--level", choices=sorted(LEVELS), action="append")
     parser.add_argument("--netlist", help="netlist to simulate instead of the database's (one level)")
     parser.add_argument("--report", help="chain report to check against (one level)")
+    parser.add_argument("--stage", default="4_place", help="database to read, such as 6_final")
     parser.add_argument("--work", default=str(ROOT / "build/simchecks/scan_shift"))
     args = parser.parse_args()
     levels = args.level or ["rlc_channel", "finback_rlc"]
@@ -410,7 +411,7 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         library = cell_library(work)
         for level in levels:
-            level_failures, level_compared = check_level(level, work, library, args.netlist, args.report)
+            level_failures, level_compared = check_level(level, work, library, args.stage, args.netlist, args.report)
             failures += level_failures
             compared += level_compared
     except CheckFailure as error:

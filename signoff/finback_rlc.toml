@@ -81,6 +81,7 @@ gds   = "build/finback_rlc/6_final.gds"
 [[macro]]
 name = "rlc_channel"
 lef  = "build/rlc_channel/abstract/rlc_channel.lef"
+gds  = "build/rlc_channel/6_final.gds"
 lib  = { slow = "build/rlc_channel/abstract/rlc_channel_ss.lib", typical = "build/rlc_channel/abstract/rlc_channel_tt.lib", fast = "build/rlc_channel/abstract/rlc_channel_ff.lib" }
 
 [[macro]]

@@ -26,7 +26,8 @@ model = ["sim/fakeram_256x128.sv"]
 
 [files]
 synth = "build/rlc_channel/1_synth.v"
-odb   = "build/rlc_channel/4_place.odb"
+odb   = "build/rlc_channel/6_final.odb"
+gds   = "build/rlc_channel/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

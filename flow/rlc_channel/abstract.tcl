@@ -19,6 +19,13 @@ file mkdir build/rlc_channel/abstract
 # Timing view
 # ============================================================================
 
+# A routed source brings its tree and its SPEF, so the clock arcs of the
+# view hold the partition's own insertion.
+set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # The views come from constraints without set_driving_cell, which
 # write_timing_model would otherwise count into every arc.
 foreach sdc {mode_func corner_ocv interface_func} {
@@ -40,7 +47,12 @@ foreach inst [$block getInsts] {
 
 # A floorplan has no placed logic, so it yields the LEF only.
 if {$placed > 0} {
-  estimate_parasitics -placement
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(ABSTRACT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name rlc_channel_$corner -cell_name rlc_channel \
     build/rlc_channel/abstract/rlc_channel_$corner.lib
   puts "abstract: wrote rlc_channel_$corner.lib from $::env(ABSTRACT_SOURCE)"

@@ -28,8 +28,21 @@ source flow/rlc_channel/scan_stitch.tcl
 # Repair and legalization
 # ============================================================================
 
+# Every port that switches gets a buffer next to its pin. buffer_ports skips
+# the clocks and the inputs under case analysis; scan_en and scan_mode get
+# theirs by hand, with the case analysis lifted for the repair, so that the
+# enable of the 3,900 scan flops gets a buffer tree instead of one net.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_ports
 
 detailed_placement
 check_placement -verbose

@@ -64,6 +64,11 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
     continue
   }
+
+  # Fillers and decaps come after routing and count as no logic
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   incr cells
   set area [expr {$area + $cell_area}]
