@@ -203,6 +203,18 @@ scan-shift-sim-final: $(CHANNEL)/6_final.odb $(TOP)/6_final.odb
 	python3 scripts/scan_shift_sim.py --stage 6_final --work build/simchecks/scan_shift_final
 
 # ============================================================================
+# Power feed points
+# ============================================================================
+
+.PHONY: power-sources
+
+# signoff/finback_rlc.power.toml is generated here from the top's routed
+# grid and committed.
+power-sources: build/finback_rlc/6_final.odb scripts/power_sources.tcl
+	POWER_DB=build/finback_rlc/6_final.odb POWER_SOURCES=signoff/finback_rlc.power.toml \
+	  $(OPENROAD) scripts/power_sources.tcl
+
+# ============================================================================
 # Full sign-off
 # ============================================================================
 
@@ -238,7 +250,17 @@ doc/images/finback_rlc_place.png: build/finback_rlc/4_place.odb scripts/layout_p
 	  -rd lefs=$(PICTURE_LEFS),$(ASAP7_LEF)/fakeram7_256x256.lef,$(ASAP7_LEF)/fakeram_256x128.lef,$(CHANNEL_ABSTRACT)/rlc_channel.lef \
 	  -rd png=$@ -rd width=900 -rd merge=1
 
-pictures: doc/images/rlc_channel_place.png doc/images/finback_rlc_place.png
+# Routed layouts from the GDS, routing layers only
+doc/images/rlc_channel_route.png: $(CHANNEL)/6_final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(CHANNEL)/6_final.gds -rd png=$@ -rd width=500
+
+doc/images/finback_rlc_route.png: build/finback_rlc/6_final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/gds_picture.py -rd gds=build/finback_rlc/6_final.gds -rd png=$@ -rd width=1200
+
+pictures: doc/images/rlc_channel_place.png doc/images/finback_rlc_place.png \
+  doc/images/rlc_channel_route.png $(if $(wildcard build/finback_rlc/6_final.gds),doc/images/finback_rlc_route.png)
 
 # ============================================================================
 # Continuous integration

@@ -3,7 +3,7 @@
 # Sign-off configuration of the Finback-RLC top level
 # ----------------------------------------------------------------------
 
-include = "signoff/finback_rlc.limits.toml"
+include = ["signoff/finback_rlc.limits.toml", "signoff/finback_rlc.power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------
