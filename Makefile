@@ -131,7 +131,7 @@ global-route-channel: $(CHANNEL)/6_1_global_route.odb
 # Detailed routing, antenna repair and fill, on more threads than the other
 # stages; the thread count is pinned as well.
 ROUTE_THREADS ?= 8
-.PHONY: route-channel final-channel gds-channel views-channel
+.PHONY: route-channel eco-channel final-channel gds-channel views-channel
 
 $(eval $(call content_stamp,$(CHANNEL)/stamps/route.sha,$(CHANNEL)/6_1_global_route.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/route.tcl $(CHANNEL_FLOW)/supply_check.tcl))
 
@@ -140,13 +140,34 @@ $(CHANNEL)/6_route.odb: $(CHANNEL)/stamps/route.sha
 
 route-channel: $(CHANNEL)/6_route.odb
 
+# Extraction of the routed database for the ECO
+CHANNEL_SHIFT_SDC := $(CHANNEL_SDC)/mode_shift.sdc $(CHANNEL_SDC)/corner_ocv.sdc \
+                     $(CHANNEL_SDC)/drivers.sdc $(CHANNEL_SDC)/interface_shift.sdc
+CHANNEL_FINAL_INPUTS := $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl \
+                        $(CHANNEL_FLOW)/final.tcl $(CHANNEL_FLOW)/stage_report.tcl
+
+$(eval $(call content_stamp,$(CHANNEL)/stamps/route_extract.sha,$(CHANNEL)/6_route.odb $(CHANNEL_FINAL_INPUTS)))
+
+$(CHANNEL)/6_route.spef: $(CHANNEL)/stamps/route_extract.sha
+	FINAL_SOURCE=$(CHANNEL)/6_route.odb FINAL_STAGE=6_route \
+	  $(OPENROAD) $(CHANNEL_FLOW)/final.tcl > $(CHANNEL)/logs/6_route_extract.log 2>&1
+
+# Shift-mode hold repair on the routed database
+$(eval $(call content_stamp,$(CHANNEL)/stamps/eco.sha,$(CHANNEL)/6_route.odb $(CHANNEL)/6_route.spef $(CHANNEL_SHIFT_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/eco.tcl $(CHANNEL_FLOW)/supply_check.tcl))
+
+$(CHANNEL)/7_eco.odb: $(CHANNEL)/stamps/eco.sha
+	openroad -exit -no_init -threads $(ROUTE_THREADS) $(CHANNEL_FLOW)/eco.tcl > $(CHANNEL)/logs/7_eco.log 2>&1
+
 # Extraction, routed reports, netlist and DEF
-$(eval $(call content_stamp,$(CHANNEL)/stamps/final.sha,$(CHANNEL)/6_route.odb $(CHANNEL_SYNTH_SDC) $(CHANNEL_FLOW)/corners.tcl $(CHANNEL_FLOW)/placement_setup.tcl $(CHANNEL_FLOW)/final.tcl $(CHANNEL_FLOW)/stage_report.tcl))
+$(eval $(call content_stamp,$(CHANNEL)/stamps/final.sha,$(CHANNEL)/7_eco.odb $(CHANNEL_FINAL_INPUTS)))
 
 $(CHANNEL)/6_final.odb: $(CHANNEL)/stamps/final.sha
-	CHANNEL_RESULTS=$(CHANNEL_RESULTS) $(OPENROAD) $(CHANNEL_FLOW)/final.tcl > $(CHANNEL)/logs/6_final.log 2>&1
+	CHANNEL_RESULTS=$(CHANNEL_RESULTS) FINAL_SOURCE=$(CHANNEL)/7_eco.odb FINAL_STAGE=6_final \
+	  $(OPENROAD) $(CHANNEL_FLOW)/final.tcl > $(CHANNEL)/logs/6_final.log 2>&1
 
 $(CHANNEL)/6_final.spef $(CHANNEL)/6_final.v: $(CHANNEL)/6_final.odb
+
+eco-channel: $(CHANNEL)/7_eco.odb
 
 final-channel: $(CHANNEL)/6_final.odb
 
@@ -184,6 +205,12 @@ check-floorplan: check-floorplan-channel $(if $(wildcard flow/finback_rlc.mk),ch
 # ============================================================================
 
 -include flow/finback_rlc.mk
+
+# ============================================================================
+# Flat timing and layout figures
+# ============================================================================
+
+include flow/flat.mk
 
 # ============================================================================
 # Simulation checks

@@ -265,6 +265,9 @@ set max_layer [$block getMaxRoutingLayer]
 verdict [expr {$max_layer > 0 && $max_layer <= $top_level}] "signal routing limited to $top_signal (block setting level $max_layer)"
 
 set above {}
+set wire_paths [odb::new_dbWirePathItr]
+set wire_path  [odb::new_dbWirePath]
+set wire_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   set power [expr {[$net getSigType] in {POWER GROUND}}]
   foreach swire [$net getSWires] {
@@ -276,12 +279,21 @@ foreach net [$block getNets] {
       }
     }
   }
+  # dbWire has no shape list in Tcl, so its paths are walked
   if {!$power && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend above [$net getName]
-        break
+    $wire_paths begin [$net getWire]
+    set high 0
+    while {!$high && [$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $wire_shape]} {
+        set shape [$wire_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+          set high 1
+          break
+        }
       }
+    }
+    if {$high} {
+      lappend above [$net getName]
     }
   }
 }
