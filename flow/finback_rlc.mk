@@ -25,7 +25,7 @@ TOP_ORFS_ARGS := -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: synth-top floorplan-top pdn-top place-top check-floorplan-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top global-route-top route-top final-top check-floorplan-top
 
 # ============================================================================
 # Synthesis
@@ -76,7 +76,7 @@ pdn-top: $(TOP)/3_pdn.odb
 # ============================================================================
 
 $(eval $(call content_stamp,$(TOP)/stamps/place.sha,$(TOP)/3_pdn.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
-  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl))
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/fences.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl))
 
 $(TOP)/stamps/place.sha: $(TOP)/3_pdn.odb
 $(TOP)/4_place.odb: $(TOP)/stamps/place.sha
@@ -85,8 +85,80 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place.sha
 place-top: $(TOP)/4_place.odb
 
 # ============================================================================
+# Clock tree, global and detailed routing
+# ============================================================================
+
+TOP_REPORT := $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/stage_report.tcl
+
+$(eval $(call content_stamp,$(TOP)/stamps/cts.sha,$(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/fences.tcl $(TOP_REPORT) $(TOP_FLOW)/cts.tcl))
+
+$(TOP)/stamps/cts.sha: $(TOP)/4_place.odb
+$(TOP)/5_cts.odb: $(TOP)/stamps/cts.sha
+	$(TOP_STAGE) $(TOP_FLOW)/cts.tcl > $(TOP)/logs/5_cts.log 2>&1
+
+cts-top: $(TOP)/5_cts.odb
+
+$(eval $(call content_stamp,$(TOP)/stamps/global_route.sha,$(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/fences.tcl $(TOP_REPORT) $(TOP_FLOW)/global_route.tcl))
+
+$(TOP)/stamps/global_route.sha: $(TOP)/5_cts.odb
+$(TOP)/6_1_global_route.odb: $(TOP)/stamps/global_route.sha
+	$(TOP_STAGE) $(TOP_FLOW)/global_route.tcl > $(TOP)/logs/6_1_global_route.log 2>&1
+
+global-route-top: $(TOP)/6_1_global_route.odb
+
+$(eval $(call content_stamp,$(TOP)/stamps/route.sha,$(TOP)/6_1_global_route.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl))
+
+$(TOP)/stamps/route.sha: $(TOP)/6_1_global_route.odb
+$(TOP)/6_route.odb: $(TOP)/stamps/route.sha
+	$(TOP_STAGE) $(TOP_FLOW)/route.tcl > $(TOP)/logs/6_route.log 2>&1
+
+route-top: $(TOP)/6_route.odb
+
+# ============================================================================
+# Extraction, routed timing and GDS
+# ============================================================================
+
+$(eval $(call content_stamp,$(TOP)/stamps/final.sha,$(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_REPORT) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/timing.tcl))
+
+$(TOP)/stamps/final.sha: $(TOP)/6_route.odb
+$(TOP)/6_final.odb: $(TOP)/stamps/final.sha
+	$(TOP_STAGE) $(TOP_FLOW)/final.tcl > $(TOP)/logs/6_final.log 2>&1
+	for mode in func shift; do \
+	  TIMING_MODE=$$mode $(TOP_STAGE) $(TOP_FLOW)/timing.tcl > $(TOP)/logs/6_final_$$mode.log 2>&1 || exit 1; \
+	done
+
+# The GDS waits for the partition's own. The partition's GDS is no
+# prerequisite, so that this target never starts a partition build.
+CHANNEL_GDS := build/rlc_channel/orfs/results/asap7/rlc_channel/base/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
+	$(MAKE) $(TOP_ORFS_ARGS) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) do-gds > $(TOP)/logs/6_gds.log 2>&1
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+final-top: $(TOP)/6_final.odb $(if $(wildcard $(CHANNEL_GDS)),$(TOP)/6_final.gds)
+
+# ============================================================================
 # Floorplan and scan check
 # ============================================================================
 
 check-floorplan-top: $(TOP)/4_place.odb
 	$(TOP_STAGE) scripts/check_floorplan_top.tcl
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: views-top
+
+TOP_HANDOFF := $(TOP)/handoff
+
+views-top: final-top $(TOP)/6_final.gds
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_HANDOFF)/
+	cp $(TOP)/6_final.v $(TOP_HANDOFF)/finback_rlc.v
+	cat $(TOP_FUNC_SDC) > $(TOP_HANDOFF)/finback_rlc_func.sdc
+	cat $(TOP_SHIFT_SDC) > $(TOP_HANDOFF)/finback_rlc_shift.sdc

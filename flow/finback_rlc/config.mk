@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # config.mk
-# Synthesis settings of the top level for ORFS
+# Top-level settings for ORFS synthesis and GDS
 # ----------------------------------------------------------------------------
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -42,3 +42,15 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SKIP_REPORT_METRICS     = 1
+
+# ============================================================================
+# Layout merge
+# ============================================================================
+
+CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/rlc_channel/abstract
+
+export ADDITIONAL_LEFS += $(CHANNEL_VIEWS)/rlc_channel.lef
+export ADDITIONAL_GDS   = $(PROJECT_ROOT)/build/rlc_channel/orfs/results/asap7/rlc_channel/base/6_final.gds
+
+# The fakeram macros have no layout, so their cells stay empty in the GDS
+export GDS_ALLOW_EMPTY  = fakeram.*

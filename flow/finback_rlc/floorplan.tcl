@@ -176,6 +176,13 @@ for {set channel 0} {$channel < 8} {incr channel} {
     [list "u_llr_link$channel/*"]
 }
 
+# The request arbiter is fenced into the north band beside its port. Left
+# free, the placer pulls it down among the partitions, whose request buses
+# then cross the partition row on the few M6 tracks it leaves to the top.
+set core    [$block getCoreArea]
+set north_y [expr {[[[$block findInst u_gb_sram0/u_macro] getBBox] yMax] + [ord::microns_to_dbu $link_band]}]
+fence north [list [$core xMin] $north_y [$core xMax] [$core yMax]] {u_req_arbiter/*}
+
 # ============================================================================
 # Pins
 # ============================================================================

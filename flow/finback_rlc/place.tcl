@@ -62,64 +62,50 @@ source $project_root/flow/finback_rlc/scan_stitch.tcl
 # Repair
 # ============================================================================
 
-# The fences are lifted while repair inserts buffers, because the resizer
-# finds no legal site beside a fenced load either, and set again before
-# legalization.
-set fences {}
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  set box    [lindex [$region getBoundaries] 0]
-  set members {}
-  foreach inst [$group getInsts] {
-    lappend members [$inst getName]
-    $group removeInst $inst
-    $region removeInst $inst
-  }
-  lappend fences [list [$group getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
+source $project_root/flow/finback_rlc/fences.tcl
+set fences [lift_fences]
 
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# buffer_ports passes over the inputs under case analysis, and repair_design
+# over their nets, so scan_en would stay one net on every scan flop. Each
+# test input gets its own port buffer, and the case analysis is lifted
+# while repair_design builds the trees behind them.
+set test_inputs [get_ports {scan_en scan_mode scan_in*}]
+foreach port $test_inputs {
+  set net  [[$block findBTerm [get_full_name $port]] getNet]
+  set name [regsub {\[(\d+)\]} [get_full_name $port] {_\1}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+}
+unset_case_analysis $test_inputs
+
 repair_design
+
+set_case_analysis 0 $test_inputs
 repair_timing -setup
+
+# Data nets over 64 sinks
+set clock_nets {}
+foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+  lappend clock_nets [get_full_name $net]
+}
+set high_fanout 0
+foreach net [$block getNets] {
+  set sinks [expr {[$net getITermCount] + [$net getBTermCount] - 1}]
+  if {[$net getSigType] ne "SIGNAL" || $sinks <= 64 || [$net getName] in $clock_nets} continue
+  puts "Net over 64 sinks: [$net getName] $sinks"
+  incr high_fanout
+}
+puts "Data nets over 64 sinks: $high_fanout"
 
 # ============================================================================
 # Detailed placement
 # ============================================================================
 
-# Each fence takes back its cells and every repair buffer that landed
-# inside it, so those stay beside the registers they serve.
-set joined 0
-foreach fence $fences {
-  lassign $fence name box members
-  lassign $box x_min y_min x_max y_max
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x_min $y_min $x_max $y_max
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  # Repair may have removed a buffer that synthesis had put in the fence
-  foreach name $members {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $region addInst $inst
-      $group addInst $inst
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
-      $region addInst $inst
-      $group addInst $inst
-      incr joined
-    }
-  }
-}
-puts "Repair cells that joined a fence: $joined"
+restore_fences $fences
 
 # Buffers that global placement left over a partition lie up to 48 um from
 # the nearest row, beyond the legalizer's default reach.

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# clock_groups.tcl
+# core_clk sink groups and their latencies
+# ----------------------------------------------------------------------------
+
+# The partition's own insertion, from the early and late clock tree paths of
+# a clock pin in its slow view. A view written with ideal clocks has an
+# early path of zero and carries no insertion in its arcs, so it counts as
+# zero.
+proc partition_insertion {liberty clock_pin} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$clock_pin\")" $text]
+  set end   [string first {pin(} $text [expr {$start + 1}]]
+  set block [string range $text $start $end]
+  set paths {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $type;"
+    append pattern {.*?values\("([0-9.]+)"\).*?values\("([0-9.]+)"\)}
+    regexp $pattern $block -> rise fall
+    lappend paths [expr {($rise + $fall) / 2.0}]
+  }
+  lassign $paths early late
+  if {$early == 0.0} {
+    return 0.0
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pins of the four groups: partition core_clk pins, SRAM clock pins,
+# read registers and every other top register
+proc clock_groups {} {
+  set groups [dict create partition {} sram {} read {} other {}]
+  foreach pin [get_pins u_channel*/core_clk] {
+    dict lappend groups partition $pin
+  }
+  foreach pin [get_pins {u_gb_sram*/u_macro/clk u_mb_sram*/u_macro/clk}] {
+    dict lappend groups sram $pin
+  }
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_channel* $name] || [string match *u_macro* $name]} continue
+    if {[string match u_gb_rdreg* $name] || [string match u_mb_rdreg* $name]} {
+      dict lappend groups read $pin
+    } else {
+      dict lappend groups other $pin
+    }
+  }
+  return $groups
+}
+
+# Late latency at the slow corner of each group: {min mean max count}. The
+# partition group is shifted by its own insertion.
+proc group_latencies {groups insertion} {
+  set result {}
+  dict for {group pins} $groups {
+    set values {}
+    foreach pin $pins {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+    set shift [expr {$group eq "partition" ? $insertion : 0.0}]
+    set mean  [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $shift}]
+    dict set result $group [list [expr {[tcl::mathfunc::min {*}$values] + $shift}] $mean \
+      [expr {[tcl::mathfunc::max {*}$values] + $shift}] [llength $values]]
+  }
+  return $result
+}
+
+proc report_clock_groups {groups insertion channel_insertion channel} {
+  set latencies [group_latencies $groups $insertion]
+  set low  1e9
+  set high -1e9
+  puts $channel [format "%-10s %6s %8s %8s %8s" group sinks min mean max]
+  dict for {group figures} $latencies {
+    lassign $figures min mean max count
+    puts $channel [format "%-10s %6d %8.1f %8.1f %8.1f" $group $count $min $mean $max]
+    set low  [expr {min($low, $min)}]
+    set high [expr {max($high, $max)}]
+  }
+  puts $channel [format "partition insertion from its view %.1f ps" $insertion]
+  puts $channel [format "core_clk skew over all groups %.1f ps" [expr {$high - $low}]]
+  set pins [get_pins u_channel*/core_clk]
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  puts $channel [format "port to partition pins %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  foreach channel_index {0 1 2 3 4 5 6 7} {
+    set pin [get_pins u_channel$channel_index/ch_clk]
+    set arrival [get_property $pin arrival_max_rise]
+    puts $channel [format "ch_clk%d to partition pin %.1f ps, to its registers %.1f ps" \
+      $channel_index $arrival [expr {$arrival + $channel_insertion}]]
+  }
+  return $latencies
+}

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl
+# Global routing and repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $project_root/flow/finback_rlc/clock_groups.tcl
+source $project_root/flow/finback_rlc/fences.tcl
+
+read_db $build/5_cts.odb
+
+# The SDC is read with the tree built, so the port budgets follow the mean
+# clock arrival from the start.
+set ::clock_tree_built 1
+foreach constraint {func_mode corners func_interface global} {
+  read_sdc $project_root/constraints/finback_rlc/$constraint.sdc
+}
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+set partition_insertion [partition_insertion $views/rlc_channel_ss.lib core_clk]
+set channel_insertion   [partition_insertion $views/rlc_channel_ss.lib ch_clk]
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# M8 and M9 carry the supply grid alone
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The command, request and LLR buses of each partition, 645 pins on its
+# east edge, rise through the 12 um channel beside it on M3, M5 and M7,
+# which hold about 770 tracks there. The vertical layers therefore keep
+# nine tenths of their tracks. Regional adjustments were not used, because
+# this version of the router turns them into an increase of capacity.
+foreach layer {M3 M5 M7} {
+  set_global_routing_layer_adjustment $layer 0.10
+}
+
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/reports/6_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -scenes ss -digits 1
+report_tns -max -scenes ss -digits 1
+report_worst_slack -min -scenes ff -digits 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set fences [lift_fences]
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin 10
+
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8
+set_case_analysis 0 [get_ports scan_en]
+
+restore_fences $fences
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+
+global_route -end_incremental -congestion_report_file $build/reports/6_1_congestion_repair.rpt
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+set stage 6_1_global_route
+source $project_root/flow/finback_rlc/stage_report.tcl
+
+write_db $build/6_1_global_route.odb
