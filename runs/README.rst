@@ -18,6 +18,11 @@ F2      finback_rlc      ``39dc647``  placement  -12.6       -0.013       +15.3 
 C1      both             ``39dc647``  placement  +93/-12.6   0/-0.013     --          --     --              as P1 and F2, from a clean checkout
 C2      both             ``0ce4118``  placement  +93/-12.6   0/-0.013     --          --     --              as C1, with the simulation checks
 T1      rlc_channel      ``0ce4118``  global rt  +43.5       0            +8.0 (ff)   0      --              3,346 um2 cells after the tree, 59.2%
+T2      rlc_channel      ``a26b907``  routed     +45.4       0            +4.6 (ff)   0      0 (router)      3,480 um2, 61.4%, GDS
+W2      rlc_channel      ``a26b907``  sign-off   +44.7       0            -84.2 (sh)  --     0 (deck)        3,480 um2, IR 0.37%
+E1      rlc_channel      ``7650878``  ECO        --          --           see W3      --     0 (router)      shift hold buffers added
+X1      both             ``7650878``  own        --          --           --          --     --              flat scripts on development inputs
+T3      finback_rlc      ``7650878``  global rt  -521.0      -56.0        -14.2 (ff)  61,809 --              4,848 um2 cells after the tree
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -25,4 +30,9 @@ The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
 ``channel_whole_signoff.rst`` (W1), and the placements in ``channel_placement.rst``
 (P1) and ``top_placement.rst`` (F1, F2), the full CI runs in
 ``ci_first_full.rst`` (C1, C2), and the partition's clock tree and global
-route in ``channel_cts_global_route.rst`` (T1).
+route in ``channel_cts_global_route.rst`` (T1), the routed partition in
+``channel_route.rst`` (T2), its whole sign-off run in
+``channel_whole_signoff_routed.rst`` (W2), the shift-mode hold ECO in
+``channel_shift_eco.rst`` (E1), the first runs of the flat scripts in
+``flat_scripts_first.rst`` (X1), and the top's clock tree and global route
+in ``top_cts_global_route.rst`` (T3). The ``(sh)`` mark is shift mode.

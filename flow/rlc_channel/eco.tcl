@@ -103,6 +103,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Pins beside a new cell can lose every access point to the old wires
+# around them (DRT-1231 stopped the first routing of this stage), so the
+# nets of every cell within 2 um of a new one are routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+}
+puts "eco: $neighbours cells beside the new ones"
+
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
