@@ -4,7 +4,7 @@ Finback-RLC design review
 
 The design review of the plan worked concrete cases through it and reported
 the fourteen faults R1 to R14 below, each with its failing case. A second
-reading of the plan found R15 to R19. The fixes are in the Finback-RLC
+reading of the plan found R15 to R19, and the runs found R20 to R22. The fixes are in the Finback-RLC
 specification and the Finback-RLC interface specification. The last column
 names the test or run that covers each row and its state when this table was
 last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
@@ -163,7 +163,8 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
      - Both edges of every reset pass two flip-flops of the receiving clock,
        and the port gates use that output. This replaces the asynchronous
        assertion of R8.
-     - ``reset_phase`` (pass, commit ``f189c05``), the sign-off crossings check (not yet run)
+     - ``reset_phase`` (pass, commit ``f189c05``), the sign-off crossings
+       check on the routed partition (pass, run W2, commit ``a26b907``)
    * - R18
      - A pending START that became active while its channel was held in
        reset requested reads that never arrived, so the channel hung.
@@ -189,3 +190,23 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
        PHY side arms exactly one frame per change.
      - ``core_reset`` over 200 seeds and ``reset_phase`` over 100 seeds
        (pass, commit ``f189c05``); seed 14 hangs on the earlier RTL
+   * - R21
+     - In scan shift one ``scan_clk`` enters both clock pins of a partition,
+       so the ``ch_clk`` to ``core_clk`` synchronizer first stages and the
+       FIFO read paths are same-clock hold checks across trees that differ by
+       about 140 ps. The routed partition missed hold in shift by 84.2 ps.
+     - major
+     - A scripted ECO on the routed partition repairs hold with the shift
+       SDC. The functional SDC bounds the same paths by one core period, so
+       the buffers cost no functional slack.
+     - whole partition run W2 (fail, commit ``a26b907``); ECO run E1 and its
+       whole run W3
+   * - R22
+     - Views of the placed partition, with ideal clocks, gave its outputs a
+       clock-to-output arc of -1,272 ps, so the top's placement showed the
+       request arbiter's paths as nearly met. After the top's tree, with
+       propagated clocks, they miss by 521 ps.
+     - major
+     - Open. The top is built on the routed partition's views from now on;
+       the request arbiter is likely to need a pipeline stage.
+     - top run T3 (fail, commit ``7650878``)

@@ -109,7 +109,7 @@ $(TOP)/6_1_global_route.odb: $(TOP)/stamps/global_route.sha
 global-route-top: $(TOP)/6_1_global_route.odb
 
 $(eval $(call content_stamp,$(TOP)/stamps/route.sha,$(TOP)/6_1_global_route.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
-  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl))
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl flow/rlc_channel/supply_check.tcl))
 
 $(TOP)/stamps/route.sha: $(TOP)/6_1_global_route.odb
 $(TOP)/6_route.odb: $(TOP)/stamps/route.sha

@@ -22,6 +22,7 @@ T2      rlc_channel      ``a26b907``  routed     +45.4       0            +4.6 (
 W2      rlc_channel      ``a26b907``  sign-off   +44.7       0            -84.2 (sh)  --     0 (deck)        3,480 um2, IR 0.37%
 E1      rlc_channel      ``7650878``  ECO        --          --           see W3      --     0 (router)      shift hold buffers added
 X1      both             ``7650878``  own        --          --           --          --     --              flat scripts on development inputs
+C3      both             ``6890449``  placement  +82.5/-72.7  0/-22.3      --          --     --              as T2 (partition), 22,684 top cells
 T3      finback_rlc      ``7650878``  global rt  -521.0      -56.0        -14.2 (ff)  61,809 --              4,848 um2 cells after the tree
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 

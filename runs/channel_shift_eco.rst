@@ -8,7 +8,8 @@ database of run T2 with its own extraction, reads the shift SDC, repairs
 hold with every old cell locked, and routes the nets of the new cells
 again. Fillers are removed for the repair and replaced by plain fillers,
 because decaps carry M1 shapes that the routed wires never saw. The stage
-took three attempts, on commit ``a26b907`` plus the stage.
+took four attempts, on commit ``a26b907`` plus the stage; the last one is
+commit ``6890449``.
 
 ======  =============================================  =============================================
 Try     What was read                                  Result
@@ -16,7 +17,10 @@ Try     What was read                                  Result
 1       SDC before SPEF, stock clock-gate models       191 endpoints, 465 buffers, func setup
                                                        -181.5 ps at SS (cmd_data inputs padded)
 2       SPEF before SDC, stock clock-gate models       170 endpoints, worst -123.9 ps; stopped
-3       SPEF before SDC, gate enables set unknown      100 endpoints, worst -84.2 ps, as sign-off
+3       SPEF before SDC, gate enables set unknown      100 endpoints, worst -84.2 ps, as sign-off;
+                                                       122 buffers; routing stopped on DRT-1231
+4       as 3, with the nets of every cell within       converged, no marker, 49 minutes
+        2 um of a new one routed again
 ======  =============================================  =============================================
 
 The first attempt over-repaired. The port budgets of the shift SDC count
@@ -43,3 +47,30 @@ then equals sign-off's. The 100 endpoints below zero are the five
 93 packer lane registers that capture FIFO read data (-20.1 ps and less),
 the core reset synchronizer's first stage (-13.8 ps, from ``core_rst_n``)
 and one scan link in the offset tables (-1.8 ps).
+
+The third attempt's routing stopped after 40 minutes on a pin beside a new
+buffer that had lost its access points to the old wires around it.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rx_path.u_fifo.memory\[5\]\[29\]$_DFFE_PP_/SI does not have access point
+
+The fourth attempt also routes again the nets of the 2,049 cells that stand
+within 2 um of a new cell in their row, 2,723 nets in all. Its detailed
+routing went from 5,393 markers after the first pass to none, and the
+supply check passed. The hand-off files were then written from the result.
+Its figures, from the flow's own extraction at SS with 5% OCV, are below.
+
+==============================  ===================  ===================
+Figure                          Run T2               After the ECO
+==============================  ===================  ===================
+Cells (no taps or fillers)      26,381               26,677
+Hold buffers, share of area     1,816, 3.80%         2,112, 4.40%
+Utilization                     61.4%                61.8%
+WNS / TNS setup, func SS        +45.4 ps / 0         +46.0 ps / 0
+Worst hold, func FF / SS        +4.6 / +25.5 ps      +7.4 / +27.3 ps
+Routing markers                 0                    0
+==============================  ===================  ===================
+
+The decaps of run T2 were replaced by plain fillers. The whole run on this
+layout is W3.

@@ -41,3 +41,15 @@ passed (``ci: 12 passed, 0 failed``) in 27 minutes 38 seconds, on a machine
 that was also running a routing job: xcheck 37 s, flow_channel 521 s,
 function_top 542 s, function_channel 599 s, flow_top 766 s, scan_shift
 136 s.
+
+Run C3 repeated the CI run on commit ``6890449``, which adds coverage to
+the function lane, the partition's port buffers and buffered scan enable,
+and the top's new placement (buffered test inputs, the request arbiter
+fenced north). All 12 steps passed (``ci: 12 passed, 0 failed``) in 34
+minutes 7 seconds, beside a routing job: function_top 657 s,
+function_channel 755 s, flow_channel 653 s, flow_top 945 s, scan_shift
+171 s. The partition placed exactly as in run T2 (23,841 cells, WNS
++82.5 ps). The top placed at WNS -72.7 ps with ideal clocks and 22,684
+cells on the placed partition's views; its run T3 had 36,158 cells and
+-59.0 ps on an older copy of those views, whose ``scan_en`` pin loaded
+4.7 pF before the partition's enable was buffered.

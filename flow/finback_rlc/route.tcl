@@ -46,17 +46,6 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-puts "Supply pins on no net: $unconnected"
-if {$unconnected > 0} {
-  error "route: $unconnected supply pins are on no net"
-}
+source $project_root/flow/rlc_channel/supply_check.tcl
 
 write_db $build/6_route.odb
