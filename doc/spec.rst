@@ -371,6 +371,21 @@ the data on the same ``ch_clk`` that enters the block. The insertion to the
 receive registers is therefore paid in hold on ``rx_data``, and the receive
 registers are placed at the south edge on a short branch (section 9).
 
+As built, the routed partition's ``core_clk`` reaches its flops 214 to 216 ps
+after its pin at SS, within the 250 ps share, and the flop means of the eight
+copies lie within 22 ps of each other (flat timing, run X2). The top's first
+tree was scheduled on views of the placed partition, which have no internal
+insertion, and brings ``core_clk`` to the partition pins at 584 to 605 ps,
+so the flat figures miss (820.7 ps insertion, 244.4 ps skew). The receive
+registers are on the full ``ch_clk`` tree (152 ps from the top's port) and not on a short
+branch.
+
+In scan shift one ``scan_clk`` enters both clock pins of a partition, so the
+``ch_clk`` to ``core_clk`` paths, which the functional SDC bounds as
+crossings, become same-clock hold checks across trees that differ by about
+140 ps. The partition's hold in shift is repaired for them by a scripted ECO
+on the routed database.
+
 9. Ports and budgets
 ====================
 

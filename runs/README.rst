@@ -20,9 +20,11 @@ C2      both             ``0ce4118``  placement  +93/-12.6   0/-0.013     --    
 T1      rlc_channel      ``0ce4118``  global rt  +43.5       0            +8.0 (ff)   0      --              3,346 um2 cells after the tree, 59.2%
 T2      rlc_channel      ``a26b907``  routed     +45.4       0            +4.6 (ff)   0      0 (router)      3,480 um2, 61.4%, GDS
 W2      rlc_channel      ``a26b907``  sign-off   +44.7       0            -84.2 (sh)  --     0 (deck)        3,480 um2, IR 0.37%
-E1      rlc_channel      ``7650878``  ECO        --          --           see W3      --     0 (router)      shift hold buffers added
+E1      rlc_channel      ``6890449``  ECO        +46.0       0            +7.4 (ff)   --     0 (router)      3,502 um2, 4.40% hold buffers
 X1      both             ``7650878``  own        --          --           --          --     --              flat scripts on development inputs
 C3      both             ``6890449``  placement  +82.5/-72.7  0/-22.3      --          --     --              as T2 (partition), 22,684 top cells
+W4      rlc_channel      ``6890449``  sign-off   +47.7       0            +2.8 (sh)   --     0 (deck)        3,502 um2, PASS
+X2      both             ``6890449``  flat       -636.6      -202.4       -447.4 (sh) --     --              top unrouted, after its tree
 T3      finback_rlc      ``7650878``  global rt  -521.0      -56.0        -14.2 (ff)  61,809 --              4,848 um2 cells after the tree
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
@@ -36,4 +38,7 @@ route in ``channel_cts_global_route.rst`` (T1), the routed partition in
 ``channel_whole_signoff_routed.rst`` (W2), the shift-mode hold ECO in
 ``channel_shift_eco.rst`` (E1), the first runs of the flat scripts in
 ``flat_scripts_first.rst`` (X1), and the top's clock tree and global route
-in ``top_cts_global_route.rst`` (T3). The ``(sh)`` mark is shift mode.
+in ``top_cts_global_route.rst`` (T3), the whole runs on the ECO layout in
+``channel_whole_signoff_eco.rst`` (W3, W4), and the first flat timing of
+both levels in ``flat_first_both_levels.rst`` (X2). The ``(sh)`` mark is
+shift mode.

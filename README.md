@@ -9,62 +9,67 @@ AXI4-Stream port. It is built in the ASAP7 kit at a 1.125 GHz core clock as a
 top level `finback_rlc`, holding sixteen SRAMs and eight copies of the hardened
 channel partition `rlc_channel`.
 
-![Placed top level (run F2): partitions and SRAMs in dark grey, read registers in red and olive, LLR links in pink, LLR arbiter in brown](doc/images/finback_rlc_place.png)
+![Placed top level (run T3): partitions and SRAMs in dark grey, read registers in red and olive, LLR links in pink, LLR arbiter in brown, request arbiter in navy, command decoder in orange](doc/images/finback_rlc_place.png)
 
-The partition as placed (run P1, cells coloured by module) and as routed
-(run T2, routing layers M1 to M6 from its GDS):
+The partition as placed (run T2, cells coloured by module) and as routed
+after its ECO (run E1, routing layers M1 to M6 from its GDS):
 <img src="doc/images/rlc_channel_place.png" width="200" alt="Placed rlc_channel">
 <img src="doc/images/rlc_channel_route.png" width="200" alt="Routed rlc_channel">
 
 ## Status
 
 The design is **not signed off**. The channel partition is routed to GDS
-with its hand-off views, and its whole sign-off run on that layout (W2)
-failed only on hold in shift mode, which a scripted ECO on the routed
-database repairs (run E1, whole run W3). The top has its clock tree, but its
-global route overflows, so it has no routed database, GDS or whole sign-off
-run yet. The RTL is frozen (specification, section 14).
+with its hand-off views, and its whole sign-off run on that layout (W4)
+gives SIGNOFF PASS. The top has its clock tree, but its global route overflows, so
+it has no routed database, GDS or whole sign-off run yet, and the first
+flat timing of both levels (run X2, on the unrouted top) misses setup,
+hold and the clock targets. The RTL is frozen (specification, section 14).
 
 Closed:
-- the specification, interface specification, review table (20 rows) and
+- the specification, interface specification, review table (22 rows) and
   reference model, with vectors that a bench run checks;
 - the full RTL of both levels, frozen at `f1582ea`;
 - the bench: 12 runs pass at both levels, `release_cycles` 256; mutants and
-  coverage pass at both levels, and coverage now runs in CI;
+  coverage pass at both levels, and coverage runs in CI (run C3);
 - the partition: placement with port buffers and a buffered scan enable,
-  clock tree, global and detailed routing with no marker, GDS, LEF,
-  Liberty for ss, tt and ff (each written in a session of its own from the
-  routed database and its SPEF, from constraints without
-  `set_driving_cell`), netlist, SPEF and SDC, all through `make views-channel`;
-- the partition's whole sign-off run W2: every check passes except shift
-  hold (bench, gate simulation, equivalence, crossings, routing, DRC, LVS
-  trace, grid, IR drop 0.37%, electrical, clocks, port budgets);
+  clock tree, global and detailed routing with no marker, a scripted
+  shift-mode hold ECO on the routed database, GDS, LEF, Liberty for ss, tt
+  and ff (each written in a session of its own from the routed database and
+  its SPEF, from constraints without `set_driving_cell`), netlist, SPEF and
+  SDC, all through `make views-channel`;
+- the partition's whole sign-off run on the ECO layout (run W4): SIGNOFF
+  PASS, 26 checks passed, in both modes at SS, TT and FF, including bench,
+  gate simulation, coverage, mutants, equivalence, crossings, routing, DRC,
+  LVS trace, grid, power and IR drop; its thinnest margin is shift hold at
+  FF, +2.8 ps;
+- the partition's own targets: insertion 216 ps from its pin (250 allowed),
+  hold buffers 4.40% of its cell area, SLVT 19.2%, 82.6% of M6 tracks free,
+  static IR drop 0.37% (1% allowed), and the scan shift simulation through
+  the eight chains of its routed netlist;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, and the layout figures, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
-- partition shift hold (-84.2 ps at SS in run W2) until the whole run W3 on
-  the ECO's layout passes;
 - the top's global route overflows by 61,809 after its tree (run T3). The
   command bus, the read data and the LLR chain need a new bus floorplan;
 - the top's setup misses by 521 ps on the request arbiter after the tree
   (run T3), which placed views with ideal clocks had hidden; an RTL
   pipeline stage there is likely to be needed;
-- the top's tree puts core_clk 639 to 660 ps from the port to the partition
-  pins, against 270 ps, which would give about 850 ps flat against 600;
-- no top GDS, hand-off views or whole top run, so the flat timing and hold
-  report exist as scripts (run X1) but not as results on both routed levels;
-- the partition's core_clk insertion is 264 ps from the port at SS after
-  routing (run T2), against the 250 ps allowed inside a partition, and its
-  fast-corner hold is +3.6 ps in sign-off, below the 4 to 6 ps that flat
-  timing is expected to take from it;
+- the top's tree puts core_clk 584 to 605 ps from the port to the partition
+  pins (270 allowed), 820.7 ps flat (600) with 244.4 ps of skew (100); it was
+  scheduled on views without the partition's insertion, so every top group
+  is 150 to 200 ps ahead of the partition flops (run X2);
+- flat timing on the unrouted top (run X2): setup -636.6 ps (func SS), hold
+  -78.1 ps (func FF) and -447.4 ps (shift SS); no top GDS, hand-off views or
+  whole top run;
 - mutants that no bench can show: partition 20, 95 and 104, top 26, 95 and
   105; partition mutant 104 is argued, not proved, to be invisible at the
   ports;
-- the top holds 39,066 cells after its tree against about 17,000 planned,
-  and the lock's `cells` (50,000 and 34,000) is twice the specification's
-  planned sizes; the documents keep the specification's figures.
+- the top held 39,066 cells after its tree (run T3) against about 17,000
+  planned, 22,684 when placed on the current partition views (run C3); the
+  lock's `cells` (50,000 and 34,000) is twice the specification's planned
+  sizes, and the documents keep the specification's figures.
 
 ## Targets and measured figures
 
@@ -74,28 +79,32 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup, partition (sign-off) | WNS >= 0 | +44.7 ps SS func | W2, `a26b907` |
-| Hold, partition (sign-off) | >= 0 | func +3.6 ps (FF); shift -84.2 ps (SS) | W2, `a26b907` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | W4, `6890449` |
+| core_clk setup, partition (sign-off) | WNS >= 0 | +47.7 ps SS func | W4, `6890449` |
+| Hold, partition (sign-off) | >= 0 | func +7.4 ps, shift +2.8 ps (FF) | W4, `6890449` |
 | core_clk setup, top | WNS >= 0 | -521.0 ps after the tree, estimated parasitics | T3, `7650878` |
-| Release of a page | <= 256 cycles | 256 | W2, `a26b907` |
+| Flat setup / hold, both levels | >= 0 | -636.6 ps / -78.1 ps func, -447.4 ps hold shift (top unrouted) | X2, `6890449` |
+| Release of a page | <= 256 cycles | 256 | W4, `6890449` |
 | Partition outline | 1.5:1 | 63.18 x 95.04 um, 1.504 | P1, `25901f4` |
-| Starting utilization | 57% | 56.9% (61.9% after routing) | T2, `a26b907` |
-| M6 tracks left to the top | at least a third | 83.6% free after routing | X1 on T2 |
-| Partition layers | M1 to M6 | M6 highest, routed | W2, `a26b907` |
-| Top layers | signals to M7, M8 and M9 power | held at placement | F2, `39dc647` |
-| Channels between partitions and macros | <= 12 um | 12.000 um widest | F2, `39dc647` |
-| Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk | P1, `25901f4` |
+| Starting utilization | 57% | 56.9% (62.3% after routing and the ECO) | T2, W4 |
+| M6 tracks left to the top | at least a third | 82.6% free after routing | E1, `6890449` |
+| Partition layers | M1 to M6 | M6 highest, routed | W4, `6890449` |
+| Top layers | signals to M7, M8 and M9 power | held at placement | T3, `7650878` |
+| Channels between partitions and macros | <= 12 um | 12.000 um widest | T3, `7650878` |
+| Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk; shift simulation of the routed netlist passes | W4, `6890449` |
 | Scan chains, top | 8, <= 800 flops | 8 x 562-563 | F2, `39dc647` |
-| SLVT share | <= 25% of instances | partition 19.4%, top 0% | X1 on T2 |
+| SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.3% | E1, T3 |
 | Partition cells at first synthesis | about 25,000 | 23,649 (depth 3) | S1, `cd2371a` |
 | Top cells at first synthesis | about 17,000 | 18,670 | S1, `cd2371a` |
-| Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 90% | W2, `a26b907` |
-| Coverage, lines and branches | >= 90% | 100% / 100% (partition) | W2, `a26b907` |
-| core_clk skew / insertion, flat | 100 ps / 600 ps | top alone 92.4 ps / 660 ps (missed) | T3, `7650878` |
-| core_clk insertion inside the partition | 250 ps | 204 to 264 ps from the port at SS (missed) | T2, `a26b907` |
-| ch_clk skew / insertion | 80 ps / 350 ps | partition 20 ps / 111 ps, top 113 ps to the pins | T2, T3 |
-| Hold buffers | < 10% of cell area | partition 3.80% (W2 layout), top 2.24% | T2, T3 |
-| Static IR drop | 1% partition, 2% top | partition 0.37%; top not run | W2, `a26b907` |
+| Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 90% | W4, `6890449` |
+| Mutants caught, top | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | C1, `39dc647` |
+| Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
+| core_clk skew / insertion, flat | 100 ps / 600 ps | 244.4 ps / 820.7 ps (missed) | X2, `6890449` |
+| core_clk to the partition pins | 270 ps | 584 to 605 ps (missed) | X2, `6890449` |
+| core_clk insertion inside the partition | 250 ps | 214 to 216 ps from its pin | X2, `6890449` |
+| ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.8 ps flat | X2, `6890449` |
+| Hold buffers | < 10% of cell area | partition 4.40%, top 2.24%, total 4.08% | X2, `6890449` |
+| Static IR drop | 1% partition, 2% top | partition 0.37%; top not run | W4, `6890449` |
 
 ## Repository
 
