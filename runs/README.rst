@@ -23,6 +23,7 @@ W2      rlc_channel      ``a26b907``  sign-off   +44.7       0            -84.2 
 E1      rlc_channel      ``6890449``  ECO        +46.0       0            +7.4 (ff)   --     0 (router)      3,502 um2, 4.40% hold buffers
 X1      both             ``7650878``  own        --          --           --          --     --              flat scripts on development inputs
 C3      both             ``6890449``  placement  +82.5/-72.7  0/-22.3      --          --     --              as T2 (partition), 22,684 top cells
+C4      both             ``e5cb62a``  placement  +82.5/-72.7  0/-22.3      --          --     --              as C3
 W4      rlc_channel      ``6890449``  sign-off   +47.7       0            +2.8 (sh)   --     0 (deck)        3,502 um2, PASS
 X2      both             ``6890449``  flat       -636.6      -202.4       -447.4 (sh) --     --              top unrouted, after its tree
 T3      finback_rlc      ``7650878``  global rt  -521.0      -56.0        -14.2 (ff)  61,809 --              4,848 um2 cells after the tree

@@ -53,3 +53,8 @@ function_channel 755 s, flow_channel 653 s, flow_top 945 s, scan_shift
 cells on the placed partition's views; its run T3 had 36,158 cells and
 -59.0 ps on an older copy of those views, whose ``scan_en`` pin loaded
 4.7 pF before the partition's enable was buffered.
+
+Run C4 repeated the CI run on commit ``e5cb62a``, the landing of the
+partition's sign-off. All 12 steps passed
+(``ci: 12 passed, 0 failed``) in 28 minutes 12 seconds: function_top and
+function_channel with coverage, flow_top 762 s, scan_shift 189 s.
