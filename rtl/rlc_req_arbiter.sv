@@ -22,6 +22,9 @@ module rlc_req_arbiter
   logic [2:0]          last_granted;
   logic [2:0]          granted_channel;
   logic [CHANNELS-1:0] candidates;
+  logic [CHANNELS-1:0] after_last;
+  logic [CHANNELS-1:0] later;
+  logic [CHANNELS-1:0] pool;
   logic                taken;
   logic [58:0]         granted_data;
   logic                incoming_valid;
@@ -45,14 +48,18 @@ module rlc_req_arbiter
   // left out of the next choice, because its valid is still high this cycle.
   assign candidates = channel_req_valid & ~(taken ? grant : '0);
 
+  // The search starts after the last grant and wraps round. Candidates above
+  // the last grant are masked in first and the lowest one is picked, which
+  // keeps the pick to one lowest-bit search instead of a serial loop.
+  assign after_last = ~((CHANNELS'(2) << last_granted) - CHANNELS'(1));
+  assign later      = candidates & after_last;
+  assign pool       = (|later) ? later : candidates;
+
   always_comb begin
-    grant_next = '0;
     if (|(grant & channel_req_valid) && !taken)
       grant_next = grant;
     else
-      for (int step = 1; step <= CHANNELS; step++)
-        if (grant_next == '0 && candidates[3'(last_granted + step)])
-          grant_next[3'(last_granted + step)] = 1'b1;
+      grant_next = pool & (~pool + CHANNELS'(1));
   end
 
   always_comb begin
