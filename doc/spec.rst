@@ -492,8 +492,31 @@ is 75.17 um, which would leave 13.2 um between the backs of neighboring
 62 um columns. The columns therefore stand on their own pitch of 73.97 um,
 centred on the partition row, so that every channel stays at 12 um or less
 and each column sits up to 4.2 um off its partition's centre. The die is
-617.49 x 219.78 um. The links of the LLR chain are fenced at the top of
-their columns. The plan's derivation is kept below for reference.
+617.49 x 221.40 um (run T4).
+
+Global routing of run T3 showed where the plan's tracks run short, and the
+floorplan was changed as listed below.
+
+=============================  ==========================================================
+Change                         Reason
+=============================  ==========================================================
+Link boxes above the channels  Each LLR link is fenced into a 24 x 16.2 um box above the
+                               channel east of its partition, where the partition's LLR
+                               bus arrives. Only the 522-bit chain then runs east-west,
+                               in a 16.2 um band above the SRAM row.
+Partition bus buffers          Every command and request input of a partition has a
+                               buffer in its link box, so the shared command bus runs
+                               along the band and drops down each channel. Over the
+                               partitions the top has only the reserved M6 tracks.
+                               Every command and request output has a buffer beside
+                               its pin, because the partition's output cells are sized
+                               for a short wire.
+Macro gap of 4.32 um           The gap between the partitions and the SRAMs was 2.7 um,
+                               too short for the via stacks of 512 macro-bus pins a
+                               partition on its north edge.
+=============================  ==========================================================
+
+The plan's derivation is kept below for reference.
 
 The die outline follows from this, as derived below.
 
@@ -614,3 +637,15 @@ The RTL is frozen at commit ``f1582ea``, the RTL of the top's placement
 (run F2) and of every later run. Any later change to ``rtl/`` must name the
 report, review finding or failing test that requires it, in its commit
 message and in the run record that follows it.
+
+Changes after the freeze are listed below.
+
+=================  ====================================================  ==================
+Module             Change                                                Reason
+=================  ====================================================  ==================
+rlc_req_arbiter    The round-robin pick masks the candidates above the   run T3, review R22
+                   last grant and takes the lowest set bit, in place of
+                   a loop over eight positions. The grant sequence is
+                   unchanged (equivalence proven on the two module
+                   versions, run T4).
+=================  ====================================================  ==================

@@ -157,8 +157,9 @@ foreach row [$block getRows] {
 verdict [expr {$intrusions == 0}] "rows clear of the macro halos ($halo_x x $halo_y um) and partitions: $intrusions intrusions"
 
 # Read registers are fenced into the channel between their SRAMs and the
-# chain link into the band over its column. Every fence member, repair
-# buffers included, must lie inside its fence.
+# chain link, with the partition's bus buffers, into a box above the
+# channel east of its partition. Every fence member, repair buffers
+# included, must lie inside its fence.
 for {set channel 0} {$channel < 8} {incr channel} {
   foreach {fence patterns} [list channel$channel [list "u_gb_rdreg$channel/*" "u_mb_rdreg$channel/*"] \
                                  link$channel    [list "u_llr_link$channel/*"]] {

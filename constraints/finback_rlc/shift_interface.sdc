@@ -27,7 +27,7 @@ set_output_delay {*}$outside -min    0 [get_ports scan_out*]
 # Functional ports held by the tester, scan_clk
 # ============================================================================
 
-set held_inputs  [get_ports {rx* cmd_data* cmd_valid req_ready llr_tready}]
+set held_inputs  [get_ports {core_rst_n ch_rst_n* rx* cmd_data* cmd_valid req_ready llr_tready}]
 set held_outputs [get_ports {cmd_ready req_data* req_valid llr_tdata* llr_tvalid llr_tlast llr_tid* llr_tuser*}]
 set_input_delay  {*}$outside -max 2000 $held_inputs
 set_input_delay  {*}$outside -min    0 $held_inputs

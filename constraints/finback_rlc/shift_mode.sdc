@@ -22,15 +22,3 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en high for the whole shift: every scan flop takes SI and every
 # clock gate is forced open by its test enable.
 set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
-# Asynchronous resets
-# ============================================================================
-
-# With scan_mode high the reset synchronizers are bypassed, and a reset
-# input reaches the registers' reset logic directly. Bound it to one core
-# period as in functional mode.
-set_max_delay -ignore_clock_latency 888.888 -from [get_ports {core_rst_n ch_rst_n*}]
-# Hold is not checked on an asynchronous reset input, because the reset is
-# held steady for the whole shift.
-set_false_path -hold -from [get_ports {core_rst_n ch_rst_n*}]

@@ -3,10 +3,11 @@
 # core_clk sink groups and their latencies
 # ----------------------------------------------------------------------------
 
-# The partition's own insertion, from the early and late clock tree paths of
-# a clock pin in its slow view. A view written with ideal clocks has an
-# early path of zero and carries no insertion in its arcs, so it counts as
-# zero.
+# The partition's own insertion, from the late clock tree path of a clock
+# pin in its slow view, the larger of rise and fall. Flat timing of run X2
+# put the partition's flops about 12 ps after this figure. A view written
+# with ideal clocks has an early path of zero and carries no insertion in
+# its arcs, so it counts as zero.
 proc partition_insertion {liberty clock_pin} {
   set file [open $liberty]
   set text [read $file]
@@ -19,13 +20,13 @@ proc partition_insertion {liberty clock_pin} {
     set pattern "timing_type : $type;"
     append pattern {.*?values\("([0-9.]+)"\).*?values\("([0-9.]+)"\)}
     regexp $pattern $block -> rise fall
-    lappend paths [expr {($rise + $fall) / 2.0}]
+    lappend paths [expr {max($rise, $fall)}]
   }
   lassign $paths early late
   if {$early == 0.0} {
     return 0.0
   }
-  return [expr {($early + $late) / 2.0}]
+  return $late
 }
 
 # Clock pins of the four groups: partition core_clk pins, SRAM clock pins,

@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A partition clock pin loads up to 170 fF, so each gets the largest
-# buffer of its own beside it. The tree builder then balances the drivers.
+# Each partition ch_clk pin gets the largest buffer of its own beside it.
+# The core_clk pins, 11 fF each in the routed partition's views, are driven
+# by the partition branch below.
 proc drive_pin {pin_name offset} {
   set pin   [get_pins $pin_name]
   set iterm [[ord::get_db_block] findITerm $pin_name]
@@ -53,9 +54,26 @@ proc drive_pin {pin_name offset} {
     -location [list $x [expr {$y + $offset}]] -buffer_name ${name}_driver -net_name ${name}_driven
 }
 for {set channel 0} {$channel < 8} {incr channel} {
-  drive_pin u_channel$channel/core_clk 1.0
   drive_pin u_channel$channel/ch_clk -1.5
 }
+
+# ============================================================================
+# Clock root
+# ============================================================================
+
+# The placer pulls the clock multiplexer toward its loads, down to the
+# partition row, and the port then drives 120 um of wire through its
+# modelled BUFx2. The multiplexer is moved under the port, so the branches
+# start at the north edge, and is legalized with the tree below.
+set port_box  [[$block findBTerm core_clk] getBBox]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y    [expr {[$port_box yMin] - [ord::microns_to_dbu 3.0]}]
+foreach inst [$block getInsts] {
+  if {[string match u_core_clk_mux/* [$inst getName]]} {
+    $inst setLocation $port_x $port_y
+  }
+}
+estimate_parasitics -placement
 
 # ============================================================================
 # Branches of core_clk
@@ -73,7 +91,7 @@ foreach iterm [$root getITerms] {
   if {![$iterm isInputSignal]} continue
   set name [[$iterm getInst] getName]
   set pin  [get_pins "$name/[[$iterm getMTerm] getName]"]
-  if {[string match *core_clk_driver* $name]} {
+  if {[string match u_channel* $name]} {
     dict lappend branches partition $pin
   } elseif {[string match *_sram*/u_clock_gate/* $name]} {
     dict lappend branches sram $pin
@@ -112,21 +130,118 @@ dict for {branch pins} $branches {
 }
 
 # ============================================================================
+# Partition branch
+# ============================================================================
+
+# The eight partition clock pins stand on one line along the top of the
+# partition row. The tree builder gave them 440 ps from the port, so the
+# branch is built here as an H-tree of BUFx24 in the strip above the
+# partitions. A stage costs about 45 ps at the slow corner whether its wire
+# is 40 or 75 um long, so only wires over 160 um get a repeater.
+proc repeat_wire {load_pin cell name} {
+  set block  [ord::get_db_block]
+  set iterm  [$block findITerm [get_full_name $load_pin]]
+  set driver [[$iterm getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [[$iterm getInst] getLocation] x1 y1
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set count  [expr {int($length / 160.0)}]
+  set load   $load_pin
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set x [ord::dbu_to_microns [expr {round($x0 + ($x1 - $x0) * $fraction)}]]
+    set y [ord::dbu_to_microns [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set net  [get_nets -of_objects $load]
+    set load [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]/A]
+  }
+  return $count
+}
+
+proc pin_x {pin} {
+  set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+  ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Pins sorted from west to east, then split in halves and quarters. Each
+# tap stands at the centre of the pins that it serves.
+set tree_y  [ord::dbu_to_microns [expr {[[[$block findInst u_channel0] getBBox] yMax] + \
+  [ord::microns_to_dbu 2.16]}]]
+set drivers {}
+foreach pin [dict get $branches partition] {
+  lappend drivers [list [pin_x $pin] $pin]
+}
+set drivers [lsort -real -index 0 $drivers]
+set branch_net [dict get $branch_nets partition]
+proc build_taps {net drivers tree_y level} {
+  if {[llength $drivers] <= 2} {
+    return
+  }
+  set half [expr {[llength $drivers] / 2}]
+  foreach part [list [lrange $drivers 0 [expr {$half - 1}]] [lrange $drivers $half end]] {
+    set loads {}
+    set sum   0.0
+    foreach item $part {
+      lassign $item x pin
+      lappend loads $pin
+      set sum [expr {$sum + $x}]
+    }
+    set x [expr {$sum / [llength $part]}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets $net] -load_pins $loads \
+      -location [list $x $tree_y] -buffer_name core_clock_tap$level -net_name core_clock_tapped$level
+    set tap_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    build_taps $tap_net $part $tree_y [expr {$level + 1}]
+  }
+}
+set sum 0.0
+foreach item $drivers {
+  set sum [expr {$sum + [lindex $item 0]}]
+}
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets $branch_net] \
+  -load_pins [lmap item $drivers {lindex $item 1}] \
+  -location [list [expr {$sum / [llength $drivers]}] $tree_y] \
+  -buffer_name core_clock_tap_root -net_name core_clock_tapped_root
+set tree_root [get_nets -of_objects [lindex [lindex $drivers 0] 1]]
+build_taps [get_full_name $tree_root] $drivers $tree_y 1
+
+# Repeaters on every tap input and on the wire down from the branch buffer
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {[string match core_clock_tap* [$inst getName]]} {
+    incr repeaters [repeat_wire [get_pins [$inst getName]/A] BUFx24_ASAP7_75t_L core_clock_partition_repeater]
+  }
+}
+puts "Partition branch: H-tree at y $tree_y um with $repeaters repeaters"
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
-# Trees are built on the branch nets and the read-register gated nets
-# only, so the multiplexer keeps driving the feed buffers directly.
+# Trees are built on the other branch nets and the read-register gated
+# nets only, so the multiplexer keeps driving the feed buffers directly.
 # Insertion delays from the views are left to the schedule below, which
 # takes the partition's from its slow view. Buffers every 100 um, in place
 # of the characterized distance, took about 35 ps off the insertion.
-set tree_nets [dict values $branch_nets]
+set tree_nets {}
+dict for {branch net} $branch_nets {
+  if {$branch ne "partition"} {
+    lappend tree_nets $net
+  }
+}
 foreach pin [dict get $branches read] {
   set gate [get_cells -of_objects $pin]
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -distance_between_buffers 100 -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+
+# The tree builder moves each branch buffer to the root of its tree, so
+# the feed buffer at the multiplexer drives a long wire to it
+foreach branch {sram read other} {
+  set input [dict get $branch_pins $branch]
+  incr repeaters [repeat_wire $input BUFx16f_ASAP7_75t_L core_clock_${branch}_repeater]
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -138,7 +253,7 @@ estimate_parasitics -placement
 # The trees leave the ends of the die up to 100 ps behind its centre. Every
 # cluster that is more than half a buffer's delay ahead of its group's
 # latest is delayed by a buffer in front of it, round by round. A cluster
-# is a clock gate, a partition clock driver, or the registers on one clock
+# is a clock gate, the partition pins on one tap, or the registers on one clock
 # net.
 proc mean_latency {pins} {
   set sum 0.0
@@ -150,9 +265,13 @@ proc mean_latency {pins} {
 
 set groups   [clock_groups]
 set clusters {}
+set partition_sinks {}
 foreach pin [dict get $groups partition] {
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  dict lappend clusters partition [list [get_pins [get_full_name $driver]/A] [list $pin]]
+  dict lappend partition_sinks [get_full_name $driver] $pin
+}
+dict for {driver pins} $partition_sinks {
+  dict lappend clusters partition [list [get_pins $driver/A] $pins]
 }
 foreach pin [dict get $groups sram] {
   regexp {^(u_[gm]b_sram[0-9]+)/} [get_full_name $pin] -> macro
@@ -215,12 +334,12 @@ dict for {group members} $clusters {
 # ============================================================================
 
 # The SRAM clock pins lead the partition flops by 50 ps and the read
-# registers trail them by 6 ps, which leaves room for each group's own
+# registers trail them by 10 ps, which leaves room for each group's own
 # spread in the 100 ps of flat skew. Every other register is balanced to
 # the partition flops. Each branch can only be delayed, so the latest group
 # sets the partition flops' arrival.
 set latencies [group_latencies $groups $partition_insertion]
-set offsets   [dict create partition 0.0 sram -50.0 read 6.0 other 0.0]
+set offsets   [dict create partition 0.0 sram -50.0 read 10.0 other 0.0]
 puts "Before the schedule"
 report_clock_groups $groups $partition_insertion $channel_insertion stdout
 
@@ -260,6 +379,101 @@ puts "After the schedule"
 report_clock_groups $groups $partition_insertion $channel_insertion stdout
 
 # ============================================================================
+# Shift balance
+# ============================================================================
+
+# In shift, scan_clk reaches a partition's core_clk pin through the core
+# tree and its ch_clk pin through its channel multiplexer at the south
+# edge, about 400 ps sooner. The partition is closed for shift with both
+# pins on one arrival, so a chain of delay buffers goes in front of each
+# channel multiplexer's scan input. A probe clock on scan_clk measures the
+# scan paths up to the multiplexers, where the functional case analysis
+# stops it. The chains carry no functional clock.
+proc mux_output {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $prefix/* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        if {![string match $prefix/* [[$sink getInst] getName]]} {
+          return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  error "no output found for $prefix"
+}
+
+# Nets of scan_clk from its port through port and repair buffers
+proc scan_clock_nets {} {
+  set block [ord::get_db_block]
+  set nets  [list [[$block findBTerm scan_clk] getNet]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_input {prefix nets} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $prefix/* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $nets [[$iterm getNet] getName]]} {
+        return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  error "no scan input found for $prefix"
+}
+
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+
+set scan_nets   [scan_clock_nets]
+set core_input  [scan_input u_core_clk_mux $scan_nets]
+set core_output [mux_output u_core_clk_mux]
+set core_scan   [get_property $core_input arrival_max_rise]
+set core_root   [get_property $core_output arrival_max_rise]
+for {set channel 0} {$channel < 8} {incr channel} {
+  set input   [scan_input u_ch_clk_mux$channel $scan_nets]
+  set output  [mux_output u_ch_clk_mux$channel]
+  set core_tree    [expr {[get_property [get_pins u_channel$channel/core_clk] arrival_max_rise] - $core_root}]
+  set channel_tree [expr {[get_property [get_pins u_channel$channel/ch_clk] arrival_max_rise] - \
+    [get_property $output arrival_max_rise]}]
+  set target [expr {$core_scan + $core_tree - $channel_tree}]
+  set before [get_property $input arrival_max_rise]
+  lassign [[[ord::get_db_block] findITerm [get_full_name $input]] getAvgXY] found x y
+  set added 0
+  set step  20.0
+  while {$added < 40} {
+    set arrival [get_property $input arrival_max_rise]
+    if {$target - $arrival < $step / 2} break
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name scan_clock_delay$channel -net_name scan_clock_delayed$channel
+    estimate_parasitics -placement
+    set step [expr {max(5.0, [get_property $input arrival_max_rise] - $arrival)}]
+    incr added
+  }
+  puts [format "Shift balance ch_clk%d: %d delay buffers, scan input %.1f to %.1f ps, target %.1f ps" \
+    $channel $added $before [get_property $input arrival_max_rise] $target]
+}
+delete_clock [get_clocks scan_probe]
+
+# ============================================================================
 # Constraints after the tree
 # ============================================================================
 
@@ -277,7 +491,7 @@ estimate_parasitics -placement
 # ============================================================================
 
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
 # scan_en is freed for hold repair, so the scan links between the top's
 # flops are mended on the same tree that shifts them. The SRAM inputs carry

@@ -41,7 +41,7 @@ set row_height 0.27
 set partition_gap    12.0
 set side_margin      14.0
 set south_band        5.4
-set macro_gap         2.7
+set macro_gap         4.32
 set register_channel 12.0
 set north_band       32.4
 set core_inset        1.08
@@ -139,12 +139,13 @@ source $project_root/flow/finback_rlc/scan_replace.tcl
 # ============================================================================
 
 # Each column's read registers are fenced into the channel between its two
-# SRAMs, beside the macro pins they serve. Its LLR chain link is fenced
-# into a band across the top of the column, from where the chain runs to
-# the port in the north centre.
+# SRAMs, beside the macro pins they serve. The LLR chain link of partition c
+# is fenced into a box above the channel east of it, where the partition's
+# LLR bus comes up, so only the 522-bit chain runs east-west in the band.
 set halo_x     1.08
 set halo_y     0.54
-set link_band  8.1
+set link_band  16.2
+set link_width 24.0
 
 proc fence {name box patterns} {
   set block  [ord::get_db_block]
@@ -153,6 +154,7 @@ proc fence {name box patterns} {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $region addInst $inst
@@ -164,6 +166,82 @@ proc fence {name box patterns} {
   puts "Fence $name holds [llength [$group getInsts]] cells"
 }
 
+set core       [$block getCoreArea]
+set macro_top  [[[$block findInst u_gb_sram0/u_macro] getBBox] yMax]
+set link_top   [expr {$macro_top + [ord::microns_to_dbu $link_band]}]
+set link_boxes {}
+for {set channel 0} {$channel < 8} {incr channel} {
+  set partition_box [[$block findInst u_channel$channel] getBBox]
+  set centre [expr {[$partition_box xMax] + [ord::microns_to_dbu [expr {$partition_gap / 2}]]}]
+  set x_max  [expr {min($centre + [ord::microns_to_dbu [expr {$link_width / 2}]], [$core xMax])}]
+  set x_min  [expr {$x_max - [ord::microns_to_dbu $link_width]}]
+  lappend link_boxes [list $x_min $macro_top $x_max $link_top]
+}
+
+# ============================================================================
+# Partition bus buffers
+# ============================================================================
+
+# Every command and request pin of a partition gets a buffer. An input's
+# buffer stands in the link box, so the shared command bus runs along the
+# band and drops down each channel, instead of taking a trunk across the
+# partition row, where the partitions leave the top only their reserved M6
+# tracks. An output's buffer stands in the channel beside its pin, because
+# the partition's output cells are sized for a short wire. Setup repair
+# runs without buffer removal, which would undo both. A buffer on an output
+# pin is named inside the module that it drives.
+proc bus_buffer {pin_name name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  set net   [$iterm getNet]
+  set loads {}
+  if {[$iterm isInputSignal]} {
+    lappend loads [get_pins $pin_name]
+  } else {
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isInputSignal]} {
+        lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      }
+    }
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+    -buffer_name $name -net_name ${name}_net
+}
+
+set output_boxes {}
+for {set channel 0} {$channel < 8} {incr channel} {
+  set partition [$block findInst u_channel$channel]
+  set low  1e12
+  set high -1e12
+  foreach mterm [[$partition getMaster] getMTerms] {
+    set pin [$mterm getName]
+    if {![regexp {^(cmd_data\[[0-9]+\]|cmd_valid|cmd_ready|req_data\[[0-9]+\]|req_valid|req_ready)$} $pin]} continue
+    set iterm [$partition findITerm $pin]
+    if {[$iterm isInputSignal]} {
+      set name "bus_buffer${channel}_[regsub -all {[\[\]]} $pin _]"
+    } else {
+      set name "bus_output${channel}_[regsub -all {[\[\]]} $pin _]"
+      set box  [$iterm getBBox]
+      set low  [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+    bus_buffer u_channel$channel/$pin $name
+  }
+  set x_min [expr {[[$partition getBBox] xMax] + [ord::microns_to_dbu 0.54]}]
+  lappend output_boxes [list $x_min [expr {$low - [ord::microns_to_dbu 2.7]}] \
+    [expr {$x_min + [ord::microns_to_dbu 5.4]}] [expr {$high + [ord::microns_to_dbu 2.7]}]]
+}
+
+# Global placement puts the buffers in their fences
+set buffer_count 0
+foreach inst [$block getInsts] {
+  if {[string match *bus_buffer* [$inst getName]] || [string match *bus_output* [$inst getName]]} {
+    $inst setPlacementStatus NONE
+    incr buffer_count
+  }
+}
+puts "Partition bus buffers: $buffer_count"
+
 # The fences reach the macro edges, halos included, so a repair buffer that
 # lands in a halo joins the fence beside it and is legalized into its rows.
 for {set channel 0} {$channel < 8} {incr channel} {
@@ -171,17 +249,14 @@ for {set channel 0} {$channel < 8} {incr channel} {
   set merged_box [[$block findInst u_mb_sram$channel/u_macro] getBBox]
   fence channel$channel [list [$group_box xMax] [$group_box yMin] [$merged_box xMin] [$group_box yMax]] \
     [list "u_gb_rdreg$channel/*" "u_mb_rdreg$channel/*"]
-  fence link$channel [list [$group_box xMin] [$group_box yMax] \
-      [$merged_box xMax] [expr {[$group_box yMax] + [ord::microns_to_dbu $link_band]}]] \
-    [list "u_llr_link$channel/*"]
+  fence link$channel [lindex $link_boxes $channel] [list "u_llr_link$channel/*" "*bus_buffer${channel}_*"]
+  fence outputs$channel [lindex $output_boxes $channel] [list "*bus_output${channel}_*"]
 }
 
 # The request arbiter is fenced into the north band beside its port. Left
 # free, the placer pulls it down among the partitions, whose request buses
 # then cross the partition row on the few M6 tracks it leaves to the top.
-set core    [$block getCoreArea]
-set north_y [expr {[[[$block findInst u_gb_sram0/u_macro] getBBox] yMax] + [ord::microns_to_dbu $link_band]}]
-fence north [list [$core xMin] $north_y [$core xMax] [$core yMax]] {u_req_arbiter/*}
+fence north [list [$core xMin] $link_top [$core xMax] [$core yMax]] {u_req_arbiter/*}
 
 # ============================================================================
 # Pins

@@ -31,13 +31,15 @@ set channel_insertion   [partition_insertion $views/rlc_channel_ss.lib ch_clk]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The command, request and LLR buses of each partition, 645 pins on its
-# east edge, rise through the 12 um channel beside it on M3, M5 and M7,
-# which hold about 770 tracks there. The vertical layers therefore keep
-# nine tenths of their tracks. Regional adjustments were not used, because
-# this version of the router turns them into an increase of capacity.
+# The command, request and LLR buses of each partition, about 660 nets from
+# its east edge, rise through the 12 um channel beside it on M3, M5 and M7,
+# which hold about 700 tracks there besides the supply straps. With a tenth
+# of them held back, the channels' top ends overflowed by about 2,000 in a
+# trial on the placement of run T4, so the vertical layers keep all their
+# tracks. Regional adjustments were not used, because this version of the
+# router turns them into an increase of capacity.
 foreach layer {M3 M5 M7} {
-  set_global_routing_layer_adjustment $layer 0.10
+  set_global_routing_layer_adjustment $layer 0.0
 }
 
 global_route -congestion_iterations 50 \
@@ -56,7 +58,7 @@ set fences [lift_fences]
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8

@@ -85,7 +85,9 @@ unset_case_analysis $test_inputs
 repair_design
 
 set_case_analysis 0 $test_inputs
-repair_timing -setup
+
+# Buffer removal would take out the partitions' bus buffers
+repair_timing -setup -skip_buffer_removal
 
 # Data nets over 64 sinks
 set clock_nets {}

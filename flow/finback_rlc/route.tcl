@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route.tcl
-# Detailed routing, antenna repair and filler cells
+# Filler cells and detailed routing
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -14,37 +14,34 @@ foreach constraint {func_mode corners func_interface global} {
 set_propagated_clock [all_clocks]
 
 # ============================================================================
-# Detailed routing
-# ============================================================================
-
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-
-detailed_route {*}$route_args
-
-# Up to two rounds of antenna repair, each followed by routing the changed
-# nets again
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build/reports/6_route_antennas.rpt
-
-# ============================================================================
 # Filler cells
 # ============================================================================
 
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers and decaps go in ahead of detailed routing, because decaps added
+# after it can break spacing to the wires. Each gap takes fillers of its
+# neighbors' threshold flavor.
+set fillers {}
+foreach flavor {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
 check_placement -verbose
-
-# ============================================================================
-# Supplies
-# ============================================================================
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# The kit has no antenna rules, so this only records that nothing is found
+check_antennas -report_file $build/reports/6_route_antennas.rpt
 
 source $project_root/flow/rlc_channel/supply_check.tcl
 
