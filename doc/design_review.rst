@@ -4,7 +4,7 @@ Finback-RLC design review
 
 The design review of the plan worked concrete cases through it and reported
 the fourteen faults R1 to R14 below, each with its failing case. A second
-reading of the plan found R15 to R19, and the runs found R20 to R22. The fixes are in the Finback-RLC
+reading of the plan found R15 to R19, and the runs found R20 to R23. The fixes are in the Finback-RLC
 specification and the Finback-RLC interface specification. The last column
 names the test or run that covers each row and its state when this table was
 last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
@@ -207,6 +207,21 @@ last updated. Bench runs are those of ``tb/finback_rlc_tb.sv``.
        request arbiter's paths as nearly met. After the top's tree, with
        propagated clocks, they miss by 521 ps.
      - major
-     - Open. The top is built on the routed partition's views from now on;
-       the request arbiter is likely to need a pipeline stage.
-     - top run T3 (fail, commit ``7650878``)
+     - The top is built on the routed partition's views. Most of the miss
+       was the arbiter's serial eight-step round-robin loop, which was
+       replaced by one masked lowest-bit search with the same grants
+       (specification, section 14); no pipeline stage was needed for it.
+     - top run T3 (fail, commit ``7650878``); equivalence and bench runs
+       on commit ``2db9d5b``; top run T4
+   * - R23
+     - The plan ran the shared command bus, the request buses and the LLR
+       chain in bands where the partitions leave the top few tracks. Global
+       routing after the top's tree overflowed by 61,809: the command bus
+       formed a trunk across the partition row, which has only the reserved
+       M6 tracks, and each LLR link fanned its partition's 512-bit bus across
+       an 8.1 um band that also carried the chain.
+     - major
+     - Link boxes above the channels, bus buffers that bring the command
+       bus down each channel from the band, and a 4.32 um gap under the
+       SRAMs (specification, section 10).
+     - top run T3 (fail, commit ``7650878``); top run T4

@@ -25,7 +25,7 @@ TOP_ORFS_ARGS := -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top global-route-top route-top final-top check-floorplan-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top global-route-top route-top eco-top final-top check-floorplan-top
 
 # ============================================================================
 # Synthesis
@@ -118,13 +118,29 @@ $(TOP)/6_route.odb: $(TOP)/stamps/route.sha
 route-top: $(TOP)/6_route.odb
 
 # ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# Functional setup and hold repair with routed parasitics, including the
+# grant registers' clock delay. It writes a new database and leaves
+# 6_route.odb as routed.
+$(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl flow/rlc_channel/supply_check.tcl))
+
+$(TOP)/stamps/eco.sha: $(TOP)/6_route.odb
+$(TOP)/7_eco.odb: $(TOP)/stamps/eco.sha
+	ECO_MODE=func ECO_SOURCE=$(TOP)/6_route.odb ECO_TARGET=$@ $(TOP_STAGE) $(TOP_FLOW)/eco.tcl > $(TOP)/logs/7_eco.log 2>&1
+
+eco-top: $(TOP)/7_eco.odb
+
+# ============================================================================
 # Extraction, routed timing and GDS
 # ============================================================================
 
-$(eval $(call content_stamp,$(TOP)/stamps/final.sha,$(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+$(eval $(call content_stamp,$(TOP)/stamps/final.sha,$(TOP)/7_eco.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
   $(TOP_FLOW)/setup.tcl $(TOP_REPORT) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/timing.tcl))
 
-$(TOP)/stamps/final.sha: $(TOP)/6_route.odb
+$(TOP)/stamps/final.sha: $(TOP)/7_eco.odb
 $(TOP)/6_final.odb: $(TOP)/stamps/final.sha
 	$(TOP_STAGE) $(TOP_FLOW)/final.tcl > $(TOP)/logs/6_final.log 2>&1
 	for mode in func shift; do \

@@ -47,6 +47,12 @@ name     = "rx*"
 modes    = ["shift"]
 input_ns = [0.0, 2.0]
 
+# The tester holds the resets steady through the shift
+[[timing.port]]
+name     = "*rst_n*"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name      = "cmd_*"
 modes     = ["shift"]

@@ -6,7 +6,7 @@
 source [file dirname [info script]]/setup.tcl
 source $project_root/flow/finback_rlc/clock_groups.tcl
 
-read_db $build/6_route.odb
+read_db $build/7_eco.odb
 
 set ::clock_tree_built 1
 foreach constraint {func_mode corners func_interface global} {

@@ -46,9 +46,10 @@ global_route -congestion_iterations 50 \
   -congestion_report_file $build/reports/6_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max -scenes ss -digits 1
-report_tns -max -scenes ss -digits 1
-report_worst_slack -min -scenes ff -digits 1
+puts [format "Setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}] \
+  [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}] \
+  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]]
 
 # ============================================================================
 # Repair
