@@ -27,6 +27,9 @@ C4      both             ``e5cb62a``  placement  +82.5/-72.7  0/-22.3      --   
 W4      rlc_channel      ``6890449``  sign-off   +47.7       0            +2.8 (sh)   --     0 (deck)        3,502 um2, PASS
 X2      both             ``6890449``  flat       -636.6      -202.4       -447.4 (sh) --     --              top unrouted, after its tree
 T3      finback_rlc      ``7650878``  global rt  -521.0      -56.0        -14.2 (ff)  61,809 --              4,848 um2 cells after the tree
+T4      finback_rlc      ``e1b454b``  tree       -156.8      -13.8        -35.8 (ff)  --     --              3,840 um2 cells after the tree
+T4      finback_rlc      ``81f95f4``  global rt  -219.9      -15.6        -187.3 (ff) 0      --              hold repair not finished
+C5      both             ``81f95f4``  placement  +82.5/-5.8  0/-0.01      --          --     --              as C4, 22,591 top cells
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -41,5 +44,6 @@ route in ``channel_cts_global_route.rst`` (T1), the routed partition in
 ``flat_scripts_first.rst`` (X1), and the top's clock tree and global route
 in ``top_cts_global_route.rst`` (T3), the whole runs on the ECO layout in
 ``channel_whole_signoff_eco.rst`` (W3, W4), and the first flat timing of
-both levels in ``flat_first_both_levels.rst`` (X2). The ``(sh)`` mark is
+both levels in ``flat_first_both_levels.rst`` (X2), and the top on the
+routed partition's views in ``top_route.rst`` (T4). The ``(sh)`` mark is
 shift mode.

@@ -58,3 +58,11 @@ Run C4 repeated the CI run on commit ``e5cb62a``, the landing of the
 partition's sign-off. All 12 steps passed
 (``ci: 12 passed, 0 failed``) in 28 minutes 12 seconds: function_top and
 function_channel with coverage, flow_top 762 s, scan_shift 189 s.
+
+Run C5 repeated the CI run on commit ``81f95f4``, after the request
+arbiter's new pick, the top's bus floorplan and the ECO stage. All 12
+steps passed (``ci: 12 passed, 0 failed``) in 37 minutes, beside the top's
+global routing: function_top 598 s, function_channel 832 s, flow_channel
+618 s, flow_top 811 s, early_top 94 s, scan_shift 143 s. On the placed
+partition's views the top placed at WNS -5.8 ps with ideal clocks and
+22,591 cells.

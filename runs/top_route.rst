@@ -1,0 +1,156 @@
+=====================================================
+Run T4: the top on the routed partition's views
+=====================================================
+
+The top was rebuilt from synthesis on the routed partition's views (run W4
+layout), 8 threads, on commit ``e1b454b`` (floorplan, clock tree and flow)
+after commit ``2db9d5b`` (request arbiter). This record covers what run T3
+found and what changed in response, stage by stage.
+
+1. Request arbiter
+==================
+
+Most of run T3's 521 ps miss was logic, not wire. The arbiter's round-robin
+pick was written as a loop over eight positions that stops at the first
+candidate, and synthesis kept it as a serial chain. The pick now masks the
+candidates above the last grant and takes the lowest set bit. On the
+synthesized netlist with ideal clocks and no wires, the worst path from a
+partition's ``req_valid`` to ``last_granted`` fell from 941.8 ps to 589.5 ps
+at SS. Synthesis with the area script of ABC instead (``ABC_AREA = 1``)
+gave 999.8 ps for the old loop and was not used.
+
+A Yosys equivalence run on the two module versions (``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2``, ``equiv_status -assert``)
+proved all 297 equivalence cells, and failed with eight unproven cells on a
+copy whose mask was shifted by one bit. The top's bench (24 items),
+coverage (3) and mutants (2) passed, and the mutant draw left the three
+known survivors.
+
+2. Floorplan
+============
+
+Global routing of run T3 overflowed by 61,809. Its congestion report put
+the horizontal overflow over the partition row, where the shared command
+bus and its repair buffers formed a trunk at y = 20 to 50 um (the
+partitions leave the top only their reserved M6 bands there), and over the
+SRAM row and the 8.1 um link band, where each LLR link fanned its
+partition's 512-bit bus across its column beside the 522-bit chain.
+
+The floorplan now fences each LLR link into a 24 x 16.2 um box above the
+channel east of its partition, gives every command and request input of a
+partition a buffer in that box and every output a buffer beside its pin,
+and widens the gap between the partitions and the SRAMs to 4.32 um. The die
+is 617.49 x 221.40 um. Two trial routes of the new placement, without
+repair, gave the figures below.
+
+=====================================  ===========  ============================
+Trial                                  Overflow     Where
+=====================================  ===========  ============================
+Vertical layers with a tenth held      5,919        channel tops, y = 95 to 100 um
+back, 5 extra iterations
+Vertical layers unadjusted, 30 extra   0            --
+iterations (26 minutes)
+=====================================  ===========  ============================
+
+The remaining overflow of the first trial was vertical, at the top of each
+12 um channel, where about 660 nets of the partition's east edge rise past
+the partition's corner. The flow's global route therefore keeps all tracks
+of M3, M5 and M7.
+
+3. Clock tree
+=============
+
+The tree builder gave the eight partition clock pins two levels of buffers
+160 um apart and 427 to 453 ps from the port. The multiplexer stood in the
+strip above the partitions, 120 um from its port, which reached it through
+the port's modelled BUFx2 with a 216 ps slew. The multiplexer is now moved
+under its port, and the partition branch is an H-tree of BUFx24 in that
+strip, with a repeater only on wires over 160 um, because a stage costs
+about 45 ps at SS whether its wire is 40 or 75 um long. A first trial with
+repeaters every 80 um gave 472 to 477 ps.
+
+==============================  ==================  ==================
+Figure (SS, before repair)      Run T3              Run T4
+==============================  ==================  ==================
+Port to partition pins          639 to 660 ps       446 to 451 ps
+Partition insertion, views      0 (ideal views)     222.3 ps
+Partition flops scheduled at    639.3 ps            670.9 ps
+SRAM clock pins                 576 to 619 ps       617 to 654 ps
+Read registers                  633 to 669 ps       667 to 708 ps
+Other registers                 593 to 656 ps       503 to 700 ps
+==============================  ==================  ==================
+
+The partition flops therefore land at about 671 ps, 71 ps over the 600 ps
+insertion limit, and the branch sets the schedule for every other group.
+Sixteen reset synchronizer flops stay about 150 ps ahead of the other
+registers, which gives 205 ps of skew over all groups. Neither is fixed in
+this run.
+
+In shift, ``scan_clk`` reaches a partition's ``core_clk`` pin through the
+core tree and its ``ch_clk`` pin through the channel multiplexer at the
+south edge. The tree stage now puts 16 to 26 delay buffers in front of
+each channel multiplexer's scan input, so that both pins of a partition see
+``scan_clk`` within 8 ps of each other. At about 15 s a buffer this took
+25 of the stage's 60 minutes.
+
+After setup and hold repair and detailed placement the stage reported
+WNS -156.8 ps at SS (the request arbiter's grant registers, 322 endpoints
+below zero at the end of repair) and hold -48.8 ps at SS, -35.8 ps at FF.
+
+4. Global routing
+=================
+
+The stage's first attempt stopped after 19 minutes of routing, on a
+``report_worst_slack -scenes`` flag that this OpenROAD lacks. The second
+(commit ``81f95f4``) routed the tree's database in 20 minutes 16 seconds
+with no overflow on any layer (24.2% of the resources used). Timing with
+the global route's parasitics, before repair, then read setup -248.7 ps
+(TNS -30.5 ns) at SS and hold -112.1 ps at FF. Repair fixed 50 slew
+misses with 68 buffers and ended setup repair at -219.9 ps on the request
+arbiter's ``last_granted`` (391 endpoints below zero). Hold repair then
+found 3,942 endpoints below zero, the worst -187.3 ps on
+``u_mb_sram0/u_macro/wd_in[2]``, and had not finished its first iteration
+after 45 minutes, when this record was written. The stage was left
+running; no ``6_1_global_route.odb``, detailed route, GDS or whole run came
+from this session.
+
+A second session, at 4 threads, routed the tree's database with the same
+layer settings and ``-allow_congestion`` (its overflow was not printed), to
+compare the clock under the two parasitic estimates. The clock groups at
+SS read as below.
+
+==============================  =====================  =====================
+Group (SS, ps)                  Placement estimate     Global route
+==============================  =====================  =====================
+Partition pins + 222.3 ps       670.1 to 674.4         645.5 to 727.0
+SRAM clock pins                 676.2 to 713.3         722.6 to 829.8
+Read registers                  676.5 to 715.2         667.5 to 699.9
+Other registers                 503.3 to 695.1         524.5 to 794.7
+Skew over all groups            211.9                  305.3
+==============================  =====================  =====================
+
+Two things broke the schedule. First, setup repair and legalization after
+the schedule moved the SRAM clock pins from 630 ps to 690 ps at SS, so they
+no longer lead the partition flops. Second, the clock nets' global routes
+are slower and less even than the flow's estimate on M5: on the worst hold
+path at FF, the clock gate in front of ``u_mb_sram0`` took 79.5 ps with the
+placement estimate and 145.2 ps with the global route, and the partition
+H-tree's ends spread by 82 ps. The SRAM inputs' 50 ps hold requirement then
+fails by up to 187 ps on data that the partitions launch.
+
+5. Next steps
+=============
+
+- Schedule and balance the tree again on global-route parasitics, with
+  the clock gates of the SRAMs placed at their pins and sized for the
+  macro's clock pin, before hold repair. Routing the trunks on M6 and M7
+  with a non-default rule would bring the estimate and the route closer.
+- A register stage for the request buses beside each link box, so that
+  the arbiter's pick sees registered requests; this needs an RTL change and
+  the review of section 14 of the specification.
+- Shorten the shift balance, which inserts one buffer at a time with a full
+  parasitic estimate between them.
+- The top's ECO stage repeats the partition ECO's rerouting block (about
+  60 lines, found by the duplicate scan before landing). Moving it to one
+  shared file changes the partition's ECO inputs, which rebuilds the signed
+  off partition and its GDS, so it waits for the partition's next rebuild.

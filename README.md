@@ -9,7 +9,7 @@ AXI4-Stream port. It is built in the ASAP7 kit at a 1.125 GHz core clock as a
 top level `finback_rlc`, holding sixteen SRAMs and eight copies of the hardened
 channel partition `rlc_channel`.
 
-![Placed top level (run T3): partitions and SRAMs in dark grey, read registers in red and olive, LLR links in pink, LLR arbiter in brown, request arbiter in navy, command decoder in orange](doc/images/finback_rlc_place.png)
+![Placed top level (run T4): partitions and SRAMs in dark grey, read registers in red and olive, LLR links in pink boxes above the channels, LLR arbiter in brown, request arbiter in navy (with the partitions' request output buffers in the channels), command decoder in orange](doc/images/finback_rlc_place.png)
 
 The partition as placed (run T2, cells coloured by module) and as routed
 after its ECO (run E1, routing layers M1 to M6 from its GDS):
@@ -20,17 +20,26 @@ after its ECO (run E1, routing layers M1 to M6 from its GDS):
 
 The design is **not signed off**. The channel partition is routed to GDS
 with its hand-off views, and its whole sign-off run on that layout (W4)
-gives SIGNOFF PASS. The top has its clock tree, but its global route overflows, so
-it has no routed database, GDS or whole sign-off run yet, and the first
-flat timing of both levels (run X2, on the unrouted top) misses setup,
-hold and the clock targets. The RTL is frozen (specification, section 14).
+gives SIGNOFF PASS. The top was rebuilt on the routed partition's views
+(run T4) with a new bus floorplan, a rewritten request-arbiter pick and a
+hand-built partition clock branch; its global route now ends with no
+overflow (61,809 in run T3). Its setup still misses on the request arbiter,
+its clock insertion misses the 600 ps target, and with global-route
+parasitics its tree no longer holds the schedule, so hold repair at global
+route met 3,942 failing endpoints (mostly SRAM inputs) and did not finish in
+this session. The top has no detailed route, GDS or whole sign-off run yet
+(`runs/top_route.rst`). The RTL is frozen (specification, section 14), with
+one listed change to the request arbiter. Each figure below names the run and
+commit that made it.
 
 Closed:
-- the specification, interface specification, review table (22 rows) and
+- the specification, interface specification, review table (23 rows) and
   reference model, with vectors that a bench run checks;
-- the full RTL of both levels, frozen at `f1582ea`;
+- the full RTL of both levels, frozen at `f1582ea`, and the request
+  arbiter's pick rewritten at `2db9d5b` with its grants unchanged (Yosys
+  equivalence proof of the two versions; bench, coverage and mutants pass);
 - the bench: 12 runs pass at both levels, `release_cycles` 256; mutants and
-  coverage pass at both levels, and coverage runs in CI (run C3);
+  coverage pass at both levels, and coverage runs in CI (run C5);
 - the partition: placement with port buffers and a buffered scan enable,
   clock tree, global and detailed routing with no marker, a scripted
   shift-mode hold ECO on the routed database, GDS, LEF, Liberty for ss, tt
@@ -46,30 +55,36 @@ Closed:
   hold buffers 4.40% of its cell area, SLVT 19.2%, 82.6% of M6 tracks free,
   static IR drop 0.37% (1% allowed), and the scan shift simulation through
   the eight chains of its routed netlist;
+- the top's global route without overflow (run T4), and its floorplan and
+  scan checks on the new placement;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, and the layout figures, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
-- the top's global route overflows by 61,809 after its tree (run T3). The
-  command bus, the read data and the LLR chain need a new bus floorplan;
-- the top's setup misses by 521 ps on the request arbiter after the tree
-  (run T3), which placed views with ideal clocks had hidden; an RTL
-  pipeline stage there is likely to be needed;
-- the top's tree puts core_clk 584 to 605 ps from the port to the partition
-  pins (270 allowed), 820.7 ps flat (600) with 244.4 ps of skew (100); it was
-  scheduled on views without the partition's insertion, so every top group
-  is 150 to 200 ps ahead of the partition flops (run X2);
-- flat timing on the unrouted top (run X2): setup -636.6 ps (func SS), hold
-  -78.1 ps (func FF) and -447.4 ps (shift SS); no top GDS, hand-off views or
-  whole top run;
+- the top's setup misses on the request arbiter: -219.9 ps at SS after
+  repair at global route (run T4). The grant registers sample eight
+  partitions up to 400 um away, and about 370 ps of each path is wire. A
+  register stage between the partitions and the pick (a skid buffer beside
+  each link box) is the next step; it needs an RTL change;
+- the top's clock: partition flops scheduled at 671 ps (600 allowed flat),
+  446 to 451 ps from the port to the partition pins (270 planned), and 16
+  reset synchronizer flops about 150 ps ahead of the other registers, which
+  gives 205 ps of skew over all groups (100 allowed) (run T4);
+- the top's tree with global-route parasitics: SRAM clock pins 723 to
+  830 ps against partition flops at 646 to 727 ps, skew 305 ps over all
+  groups, and SRAM-input hold at FF down to -187.3 ps before repair; the
+  tree must be scheduled again on those parasitics (run T4);
+- the top's detailed route, ECO, GDS, hand-off views, whole sign-off run
+  and flat timing on a routed top (the last flat report, run X2, is on the
+  unrouted T3 top);
 - mutants that no bench can show: partition 20, 95 and 104, top 26, 95 and
   105; partition mutant 104 is argued, not proved, to be invisible at the
   ports;
-- the top held 39,066 cells after its tree (run T3) against about 17,000
-  planned, 22,684 when placed on the current partition views (run C3); the
-  lock's `cells` (50,000 and 34,000) is twice the specification's planned
-  sizes, and the documents keep the specification's figures.
+- the top holds about 25,000 cells after its tree (run T4) against about
+  17,000 planned; the lock's `cells` (50,000 and 34,000) is twice the
+  specification's planned sizes, and the documents keep the
+  specification's figures.
 
 ## Targets and measured figures
 
@@ -82,15 +97,15 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | W4, `6890449` |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +47.7 ps SS func | W4, `6890449` |
 | Hold, partition (sign-off) | >= 0 | func +7.4 ps, shift +2.8 ps (FF) | W4, `6890449` |
-| core_clk setup, top | WNS >= 0 | -521.0 ps after the tree, estimated parasitics | T3, `7650878` |
+| core_clk setup, top | WNS >= 0 | -219.9 ps after repair at global route (request arbiter) | T4, `81f95f4` |
 | Flat setup / hold, both levels | >= 0 | -636.6 ps / -78.1 ps func, -447.4 ps hold shift (top unrouted) | X2, `6890449` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
 | Partition outline | 1.5:1 | 63.18 x 95.04 um, 1.504 | P1, `25901f4` |
 | Starting utilization | 57% | 56.9% (62.3% after routing and the ECO) | T2, W4 |
 | M6 tracks left to the top | at least a third | 82.6% free after routing | E1, `6890449` |
 | Partition layers | M1 to M6 | M6 highest, routed | W4, `6890449` |
-| Top layers | signals to M7, M8 and M9 power | held at placement | T3, `7650878` |
-| Channels between partitions and macros | <= 12 um | 12.000 um widest | T3, `7650878` |
+| Top layers | signals to M7, M8 and M9 power | held at global route, no overflow | T4, `81f95f4` |
+| Channels between partitions and macros | <= 12 um | 12.000 um widest | T4, `81f95f4` |
 | Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk; shift simulation of the routed netlist passes | W4, `6890449` |
 | Scan chains, top | 8, <= 800 flops | 8 x 562-563 | F2, `39dc647` |
 | SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.3% | E1, T3 |
@@ -100,7 +115,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 29 of 30, 18 of 20 | C1, `39dc647` |
 | Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
 | core_clk skew / insertion, flat | 100 ps / 600 ps | 244.4 ps / 820.7 ps (missed) | X2, `6890449` |
-| core_clk to the partition pins | 270 ps | 584 to 605 ps (missed) | X2, `6890449` |
+| core_clk to the partition pins | 270 ps | 446 to 451 ps after the tree; partition flops scheduled at 671 ps (missed) | T4, `e1b454b` |
 | core_clk insertion inside the partition | 250 ps | 214 to 216 ps from its pin | X2, `6890449` |
 | ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.8 ps flat | X2, `6890449` |
 | Hold buffers | < 10% of cell area | partition 4.40%, top 2.24%, total 4.08% | X2, `6890449` |
@@ -153,7 +168,7 @@ ends with `ci: N passed, N failed`.
 | `make eco-channel` | the shift-mode hold ECO on the routed partition |
 | `make views-channel` | partition GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC in `build/rlc_channel/handoff` |
 | `make place-top`, `make cts-top`, `make global-route-top` | top synthesis and placement on the partition's views, clock tree, global routing |
-| `make route-top`, `make final-top`, `make views-top` | top detailed routing, extraction, GDS and hand-off files (not reached yet) |
+| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | top detailed routing, the routed ECO, extraction, GDS and hand-off files (not reached yet) |
 | `make check-floorplan` | floorplan and scan target checks of both levels |
 | `make scan-shift-sim`, `make scan-shift-sim-final` | a pattern shifted through every scan chain of both placed, or both routed, netlists |
 | `make xcheck-sim` | four-state RTL simulation: no control output unknown after reset |
