@@ -30,6 +30,7 @@ T3      finback_rlc      ``7650878``  global rt  -521.0      -56.0        -14.2 
 T4      finback_rlc      ``e1b454b``  tree       -156.8      -13.8        -35.8 (ff)  --     --              3,840 um2 cells after the tree
 T4      finback_rlc      ``81f95f4``  global rt  -219.9      -15.6        -187.3 (ff) 0      --              hold repair not finished
 C5      both             ``81f95f4``  placement  +82.5/-5.8  0/-0.01      --          --     --              as C4, 22,591 top cells
+C6      both             ``36eac1e``  placement  +82.5/-5.8  0/-0.01      --          --     --              as C5
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

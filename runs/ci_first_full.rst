@@ -66,3 +66,9 @@ global routing: function_top 598 s, function_channel 832 s, flow_channel
 618 s, flow_top 811 s, early_top 94 s, scan_shift 143 s. On the placed
 partition's views the top placed at WNS -5.8 ps with ideal clocks and
 22,591 cells.
+
+Run C6 repeated the CI run on commit ``36eac1e``, which adds the T4 records
+to ``81f95f4``, from a fresh clone with an empty HOME. All 12 steps passed
+(``ci: 12 passed, 0 failed``) in about 31 minutes: function_top 542 s,
+function_channel 614 s, flow_channel 477 s, flow_top 601 s, early_top
+90 s, scan_shift 136 s.

@@ -135,15 +135,35 @@ no longer lead the partition flops. Second, the clock nets' global routes
 are slower and less even than the flow's estimate on M5: on the worst hold
 path at FF, the clock gate in front of ``u_mb_sram0`` took 79.5 ps with the
 placement estimate and 145.2 ps with the global route, and the partition
-H-tree's ends spread by 82 ps. The SRAM inputs' 50 ps hold requirement then
+H-tree's ends spread by 82 ps. That gate stands 1.3 um from the SRAM's
+clock pin, but the balance buffer that feeds it was inserted at the tree's
+leaf buffer, 154 um away, and drives that wire alone as a BUFx4. Every
+SRAM clock gate is fed the same way. The SRAM inputs' 50 ps hold requirement then
 fails by up to 187 ps on data that the partitions launch.
+
+A third session moved each of the tree's 394 balance buffers beside the
+cluster that it delays, legalized, and routed the same way. With the
+global route's parasitics the SRAM clock pins then spread over 45 ps
+instead of 107 ps and hold at FF, before any repair, read -77.0 ps instead
+of -112.1 ps, but the SRAM pins still trailed the partition flops.
+
+==============================  =====================  =====================
+Group (SS, ps, global route)    As built               Balance buffers moved
+==============================  =====================  =====================
+Partition pins + 222.3 ps       645.5 to 727.0         678.5 to 729.8
+SRAM clock pins                 722.6 to 829.8         730.5 to 775.0
+Read registers                  667.5 to 699.9         664.1 to 753.8
+Other registers                 524.5 to 794.7         493.3 to 763.1
+Hold WNS at FF, before repair   -112.1                 -77.0
+==============================  =====================  =====================
 
 5. Next steps
 =============
 
-- Schedule and balance the tree again on global-route parasitics, with
-  the clock gates of the SRAMs placed at their pins and sized for the
-  macro's clock pin, before hold repair. Routing the trunks on M6 and M7
+- Put each balance buffer beside the cluster that it delays, not at the
+  tree's leaf buffer, and give the SRAM branch leaves near its 16 gates.
+  Schedule and balance the tree again on global-route parasitics before
+  hold repair. Routing the trunks on M6 and M7
   with a non-default rule would bring the estimate and the route closer.
 - A register stage for the request buses beside each link box, so that
   the arbiter's pick sees registered requests; this needs an RTL change and
