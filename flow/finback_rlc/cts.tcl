@@ -253,8 +253,10 @@ estimate_parasitics -placement
 # The trees leave the ends of the die up to 100 ps behind its centre. Every
 # cluster that is more than half a buffer's delay ahead of its group's
 # latest is delayed by a buffer in front of it, round by round. A cluster
-# is a clock gate, the partition pins on one tap, or the registers on one clock
-# net.
+# is a clock gate, the partition pins on one tap, or the registers on one
+# clock net. The buffer stands beside the cluster: placed at the tree's
+# leaf buffer, it drove the wire of up to 154 um alone, and at global route
+# the SRAM gates then spread over 107 ps instead of 45 (run T4).
 proc mean_latency {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -308,9 +310,8 @@ dict for {group members} $clusters {
       lassign $cluster loads sinks
       set mean [mean_latency $sinks]
       if {$latest - $mean <= $step / 2} continue
-      set net    [get_nets -of_objects [lindex $loads 0]]
-      set driver [[[ord::get_db_block] findNet [get_full_name $net]] getFirstOutput]
-      lassign [[$driver getInst] getLocation] x y
+      set net [get_nets -of_objects [lindex $loads 0]]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
       insert_buffer -buffer_cell [dict get $pad_cell $group] -net $net -load_pins $loads \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name core_clock_${group}_balance -net_name core_clock_${group}_balanced
@@ -388,7 +389,9 @@ report_clock_groups $groups $partition_insertion $channel_insertion stdout
 # pins on one arrival, so a chain of delay buffers goes in front of each
 # channel multiplexer's scan input. A probe clock on scan_clk measures the
 # scan paths up to the multiplexers, where the functional case analysis
-# stops it. The chains carry no functional clock.
+# stops it. The chains carry no functional clock. After the first buffer
+# the rest of a chain goes in at once, because each full parasitic
+# estimate takes about 15 s.
 proc mux_output {prefix} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $prefix/* [$inst getName]]} continue
@@ -458,15 +461,19 @@ for {set channel 0} {$channel < 8} {incr channel} {
   lassign [[[ord::get_db_block] findITerm [get_full_name $input]] getAvgXY] found x y
   set added 0
   set step  20.0
+  set count 1
   while {$added < 40} {
     set arrival [get_property $input arrival_max_rise]
     if {$target - $arrival < $step / 2} break
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name scan_clock_delay$channel -net_name scan_clock_delayed$channel
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name scan_clock_delay$channel -net_name scan_clock_delayed$channel
+    }
     estimate_parasitics -placement
-    set step [expr {max(5.0, [get_property $input arrival_max_rise] - $arrival)}]
-    incr added
+    set step  [expr {max(5.0, ([get_property $input arrival_max_rise] - $arrival) / $count)}]
+    incr added $count
+    set count [expr {max(1, min(40 - $added, int(($target - [get_property $input arrival_max_rise]) / $step)))}]
   }
   puts [format "Shift balance ch_clk%d: %d delay buffers, scan input %.1f to %.1f ps, target %.1f ps" \
     $channel $added $before [get_property $input arrival_max_rise] $target]
