@@ -31,6 +31,8 @@ T4      finback_rlc      ``e1b454b``  tree       -156.8      -13.8        -35.8 
 T4      finback_rlc      ``81f95f4``  global rt  -219.9      -15.6        -187.3 (ff) 0      --              hold repair not finished
 C5      both             ``81f95f4``  placement  +82.5/-5.8  0/-0.01      --          --     --              as C4, 22,591 top cells
 C6      both             ``36eac1e``  placement  +82.5/-5.8  0/-0.01      --          --     --              as C5
+T5      finback_rlc      ``efaffb4``  tree       -155.2      -14.4        -32.4 (ff)  --     --              3,825 um2 cells after the tree
+T5      finback_rlc      ``efaffb4``  global rt  -373.4      --           -128.6 (ff) 0      --              before repair; trial session
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -46,5 +48,5 @@ route in ``channel_cts_global_route.rst`` (T1), the routed partition in
 in ``top_cts_global_route.rst`` (T3), the whole runs on the ECO layout in
 ``channel_whole_signoff_eco.rst`` (W3, W4), and the first flat timing of
 both levels in ``flat_first_both_levels.rst`` (X2), and the top on the
-routed partition's views in ``top_route.rst`` (T4). The ``(sh)`` mark is
+routed partition's views in ``top_route.rst`` (T4, T5). The ``(sh)`` mark is
 shift mode.

@@ -157,19 +157,66 @@ Other registers                 524.5 to 794.7         493.3 to 763.1
 Hold WNS at FF, before repair   -112.1                 -77.0
 ==============================  =====================  =====================
 
-5. Next steps
+5. Run T5: balance buffers beside their clusters
+=================================================
+
+The tree stage was run again from the same placement (commit
+``efaffb4``) with each balance buffer placed at the cluster that it delays, and with the shift balance
+inserting the rest of each chain at once after its first buffer. The
+shift balance gave the same 16 to 26 buffers a channel, and the stage took
+26 minutes instead of 60. The figures at SS, after repair and detailed
+placement, are below.
+
+==============================  =====================  =====================
+Figure (SS)                     Run T4                 Run T5
+==============================  =====================  =====================
+Standard cells                  25,215                 25,051
+Setup WNS / TNS                 -156.8 ps / -13.8 ns   -155.2 ps / -14.4 ns
+Hold SS / TT / FF               -48.8 / -37.4 / -35.8  -36.3 / -34.2 / -32.4
+Hold buffers                    983, 1.87%             880, 1.68%
+Partition pins + 222.3 ps       670.1 to 674.4 ps      670.1 to 674.4 ps
+SRAM clock pins                 676.2 to 713.3 ps      622.6 to 654.0 ps
+Read registers                  676.5 to 715.2 ps      675.9 to 715.2 ps
+Other registers                 503.3 to 695.1 ps      505.2 to 715.5 ps
+==============================  =====================  =====================
+
+The SRAM clock pins now keep their place 35 ps ahead of the partition
+flops through repair and legalization.
+A global route of the new tree's database (8 threads, the flow's layer
+settings, ``-allow_congestion``) ended with no overflow in 25 minutes. With
+its parasitics the clock groups read as below at SS.
+
+==============================  =====================  =====================
+Group (SS, ps, global route)    Run T4                 Run T5
+==============================  =====================  =====================
+Partition pins + 222.3 ps       645.5 to 727.0         665.1 to 710.0
+SRAM clock pins                 722.6 to 829.8         669.0 to 706.0
+Read registers                  667.5 to 699.9         659.0 to 704.2
+Other registers                 524.5 to 794.7         486.4 to 857.2
+Hold WNS at FF, before repair   -112.1                 -128.6
+Setup WNS at SS, before repair  -248.7                 -373.4
+==============================  =====================  =====================
+
+The SRAM clock pins now sit with the partition flops instead of 60 to 130
+ps after them, and the worst SRAM-input hold path of run T4
+(``u_mb_sram0/u_macro/wd_in[2]``) reads -0.1 ps before repair instead of
+-112.1 ps. The worst hold endpoints are now scan links between top flops
+(``u_llr_link0/grant`` SI at -128.6 ps, then LLR arbiter SI pins near
+-60 to -83 ps), where a few clusters of the other registers land up to
+857 ps. Setup before repair is worse, on the request arbiter. The flow's
+global-route stage, with its repair, was started on this database at the
+end of the session; its result is not in this record.
+
+6. Next steps
 =============
 
-- Put each balance buffer beside the cluster that it delays, not at the
-  tree's leaf buffer, and give the SRAM branch leaves near its 16 gates.
-  Schedule and balance the tree again on global-route parasitics before
-  hold repair. Routing the trunks on M6 and M7
+- Schedule and balance the tree again on global-route parasitics before
+  hold repair, for the late clusters of the other registers and the
+  SRAM pins' 50 ps lead. Routing the trunks on M6 and M7
   with a non-default rule would bring the estimate and the route closer.
 - A register stage for the request buses beside each link box, so that
   the arbiter's pick sees registered requests; this needs an RTL change and
   the review of section 14 of the specification.
-- Shorten the shift balance, which inserts one buffer at a time with a full
-  parasitic estimate between them.
 - The top's ECO stage repeats the partition ECO's rerouting block (about
   60 lines, found by the duplicate scan before landing). Moving it to one
   shared file changes the partition's ECO inputs, which rebuilds the signed

@@ -25,9 +25,10 @@ gives SIGNOFF PASS. The top was rebuilt on the routed partition's views
 hand-built partition clock branch; its global route now ends with no
 overflow (61,809 in run T3). Its setup still misses on the request arbiter,
 its clock insertion misses the 600 ps target, and with global-route
-parasitics its tree no longer holds the schedule, so hold repair at global
-route met 3,942 failing endpoints (mostly SRAM inputs) and did not finish in
-this session. The top has no detailed route, GDS or whole sign-off run yet
+parasitics its tree does not hold the schedule: in run T4 hold repair at
+global route met 3,942 failing endpoints (mostly SRAM inputs) and did not
+finish; run T5 places the tree's balance buffers beside their clusters,
+which keeps the SRAM clock pins with the partition flops. The top has no detailed route, GDS or whole sign-off run yet
 (`runs/top_route.rst`). The RTL is frozen (specification, section 14), with
 one listed change to the request arbiter. Each figure below names the run and
 commit that made it.
@@ -71,10 +72,14 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   446 to 451 ps from the port to the partition pins (270 planned), and 16
   reset synchronizer flops about 150 ps ahead of the other registers, which
   gives 205 ps of skew over all groups (100 allowed) (run T4);
-- the top's tree with global-route parasitics: SRAM clock pins 723 to
-  830 ps against partition flops at 646 to 727 ps, skew 305 ps over all
-  groups, and SRAM-input hold at FF down to -187.3 ps before repair; the
-  tree must be scheduled again on those parasitics (run T4);
+- the top's tree with global-route parasitics: in run T4 the SRAM clock
+  pins landed 723 to 830 ps against partition flops at 646 to 727 ps, and
+  3,942 endpoints failed hold (SRAM inputs down to -187.3 ps). With each
+  balance buffer beside its cluster (run T5) the SRAM pins land 669 to
+  706 ps and that SRAM path reads -0.1 ps before repair, but scan links in
+  late clusters of the other registers fail hold by up to 128.6 ps and
+  setup before repair reads -373.4 ps; the tree must be scheduled again on
+  global-route parasitics;
 - the top's detailed route, ECO, GDS, hand-off views, whole sign-off run
   and flat timing on a routed top (the last flat report, run X2, is on the
   unrouted T3 top);
