@@ -33,6 +33,7 @@ C5      both             ``81f95f4``  placement  +82.5/-5.8  0/-0.01      --    
 C6      both             ``36eac1e``  placement  +82.5/-5.8  0/-0.01      --          --     --              as C5
 T5      finback_rlc      ``efaffb4``  tree       -155.2      -14.4        -32.4 (ff)  --     --              3,825 um2 cells after the tree
 T5      finback_rlc      ``efaffb4``  global rt  -373.4      --           -128.6 (ff) 0      --              before repair; trial session
+C7      both             ``1a6094f``  placement  +82.5/-5.8  0/-0.01      --          --     --              as C6
 ======  ===============  ===========  =========  ==========  ===========  ==========  =====  ==============  ============================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

@@ -72,3 +72,8 @@ to ``81f95f4``, from a fresh clone with an empty HOME. All 12 steps passed
 (``ci: 12 passed, 0 failed``) in about 31 minutes: function_top 542 s,
 function_channel 614 s, flow_channel 477 s, flow_top 601 s, early_top
 90 s, scan_shift 136 s.
+
+Run C7 repeated the CI run on commit ``1a6094f``, after the tree stage's
+change of run T5, from a fresh clone with an empty HOME. All 12 steps
+passed (``ci: 12 passed, 0 failed``) in about 32 minutes. CI does not run
+the tree stage, so the change itself is covered by run T5 only.

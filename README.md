@@ -40,7 +40,7 @@ Closed:
   arbiter's pick rewritten at `2db9d5b` with its grants unchanged (Yosys
   equivalence proof of the two versions; bench, coverage and mutants pass);
 - the bench: 12 runs pass at both levels, `release_cycles` 256; mutants and
-  coverage pass at both levels, and coverage runs in CI (runs C5, C6);
+  coverage pass at both levels, and coverage runs in CI (runs C5 to C7);
 - the partition: placement with port buffers and a buffered scan enable,
   clock tree, global and detailed routing with no marker, a scripted
   shift-mode hold ECO on the routed database, GDS, LEF, Liberty for ss, tt
