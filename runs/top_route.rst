@@ -204,8 +204,13 @@ ps after them, and the worst SRAM-input hold path of run T4
 (``u_llr_link0/grant`` SI at -128.6 ps, then LLR arbiter SI pins near
 -60 to -83 ps), where a few clusters of the other registers land up to
 857 ps. Setup before repair is worse, on the request arbiter. The flow's
-global-route stage, with its repair, was started on this database at the
-end of the session; its result is not in this record.
+global-route stage, with its repair, was then run on this database. Its
+global route and pre-repair timing equalled the trial's, as expected at
+the same thread count. Setup repair ended at -174.0 ps (TNS -74.9 ns,
+1,109 endpoints), now worst on the LLR arbiter's ``head_data``, and hold
+repair started from 1,988 failing endpoints (TNS -10.6 ns) instead of run
+T4's 3,942 (TNS -139.2 ns). Hold repair had not finished at the end of the
+session, so no repaired global route was written.
 
 6. Next steps
 =============

@@ -63,8 +63,8 @@ Closed:
   and insertion, and the layout figures, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
-- the top's setup misses on the request arbiter: -219.9 ps at SS after
-  repair at global route (run T4). The grant registers sample eight
+- the top's setup misses: -219.9 ps at SS after repair at global route on
+  the request arbiter (run T4), -174.0 ps on the LLR arbiter in run T5. The grant registers sample eight
   partitions up to 400 um away, and about 370 ps of each path is wire. A
   register stage between the partitions and the pick (a skid buffer beside
   each link box) is the next step; it needs an RTL change;
@@ -102,7 +102,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | W4, `6890449` |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +47.7 ps SS func | W4, `6890449` |
 | Hold, partition (sign-off) | >= 0 | func +7.4 ps, shift +2.8 ps (FF) | W4, `6890449` |
-| core_clk setup, top | WNS >= 0 | -219.9 ps after repair at global route (request arbiter) | T4, `81f95f4` |
+| core_clk setup, top | WNS >= 0 | -174.0 ps after repair at global route (LLR arbiter; request arbiter -219.9 ps in T4) | T5, `efaffb4` |
 | Flat setup / hold, both levels | >= 0 | -636.6 ps / -78.1 ps func, -447.4 ps hold shift (top unrouted) | X2, `6890449` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
 | Partition outline | 1.5:1 | 63.18 x 95.04 um, 1.504 | P1, `25901f4` |
