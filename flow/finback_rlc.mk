@@ -15,14 +15,25 @@ TOP_SHIFT_SDC := $(TOP_SDC)/shift_mode.sdc $(TOP_SDC)/corners.sdc $(TOP_SDC)/shi
 TOP_RTL       := $(sort $(wildcard rtl/*.sv))
 TOP_VIEWS     := $(CHANNEL_VIEWS)/rlc_channel.lef \
                  $(foreach corner,ss tt ff,$(CHANNEL_VIEWS)/rlc_channel_$(corner).lib)
-TOP_STAGE     := CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) QT_QPA_PLATFORM=offscreen $(OPENROAD)
+# The top's stages run at a thread count of their own, pinned here, because
+# placement, repair and routing repeat exactly only at a fixed count. The
+# detailed route takes most of the cores; the later iterations of run T5's
+# route took 7 to 13 minutes each for fewer than ten violations, so the
+# route stops after TOP_ROUTE_END_ITER iterations and leaves the rest to the
+# ECO's route (empty: the router's own limit).
+TOP_THREADS        ?= 8
+TOP_ROUTE_THREADS  ?= 14
+TOP_ROUTE_END_ITER ?= 12
+TOP_STAGE     := CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS)
+TOP_ROUTE     := CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) QT_QPA_PLATFORM=offscreen ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
+                 openroad -exit -no_init -threads $(TOP_ROUTE_THREADS)
 
 # DFFHQx4 has no scan twin and can only be added on make's command line,
 # because the platform assigns DONT_USE_CELLS with '='.
 TOP_ORFS_ARGS := -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(TOP_ORFS) \
-  NUM_CORES=$(THREADS) \
+  NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top global-route-top route-top eco-top final-top check-floorplan-top
@@ -113,7 +124,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/route.sha,$(TOP)/6_1_global_route.odb 
 
 $(TOP)/stamps/route.sha: $(TOP)/6_1_global_route.odb
 $(TOP)/6_route.odb: $(TOP)/stamps/route.sha
-	$(TOP_STAGE) $(TOP_FLOW)/route.tcl > $(TOP)/logs/6_route.log 2>&1
+	$(TOP_ROUTE) $(TOP_FLOW)/route.tcl > $(TOP)/logs/6_route.log 2>&1
 
 route-top: $(TOP)/6_route.odb
 
@@ -129,7 +140,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(TOP)/6_route.odb $(TOP_VIEWS
 
 $(TOP)/stamps/eco.sha: $(TOP)/6_route.odb
 $(TOP)/7_eco.odb: $(TOP)/stamps/eco.sha
-	ECO_MODE=func ECO_SOURCE=$(TOP)/6_route.odb ECO_TARGET=$@ $(TOP_STAGE) $(TOP_FLOW)/eco.tcl > $(TOP)/logs/7_eco.log 2>&1
+	ECO_MODE=func ECO_SOURCE=$(TOP)/6_route.odb ECO_TARGET=$@ $(TOP_ROUTE) $(TOP_FLOW)/eco.tcl > $(TOP)/logs/7_eco.log 2>&1
 
 eco-top: $(TOP)/7_eco.odb
 

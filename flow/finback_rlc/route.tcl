@@ -37,8 +37,15 @@ global_connect
 # Detailed routing
 # ============================================================================
 
+# The make variable TOP_ROUTE_END_ITER can stop the router after that many
+# iterations; the ECO's route then continues on the violations left.
+set route_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+  puts "route: stopping after $::env(ROUTE_END_ITER) iterations"
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_args
 
 # The kit has no antenna rules, so this only records that nothing is found
 check_antennas -report_file $build/reports/6_route_antennas.rpt
