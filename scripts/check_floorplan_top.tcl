@@ -200,10 +200,12 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # Placement density
 # ============================================================================
 
+# Fillers and decaps of a routed database fill the rows and are no logic
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "CORE_SPACER"} continue
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set row_area 0.0

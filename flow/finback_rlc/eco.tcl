@@ -127,9 +127,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rebuffering builds its trees from the global routes, which a routed
+# database read from disk lacks for some nets (RSZ-0074 on the first run
+# on the routed top), so setup repair here only sizes, swaps threshold
+# flavors and swaps pins.
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
@@ -213,7 +217,12 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-detailed_route -output_drc $build/reports/${name}_drc.rpt -verbose 1
+# The make variable TOP_ROUTE_END_ITER stops the router here too
+set route_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
+detailed_route -output_drc $build/reports/${name}_drc.rpt -verbose 1 {*}$route_args
 check_antennas -report_file $build/reports/${name}_antennas.rpt
 
 source $project_root/flow/rlc_channel/supply_check.tcl
