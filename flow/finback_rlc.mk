@@ -148,10 +148,11 @@ eco-top: $(TOP)/7_eco.odb
 # Extraction, routed timing and GDS
 # ============================================================================
 
-# Extraction starts from the ECO's database. TOP_FINAL_SOURCE =
-# $(TOP)/6_route.odb takes the routed database as it is, for a run that
-# skips the ECO; its record must say so.
-TOP_FINAL_SOURCE ?= $(TOP)/7_eco.odb
+# Extraction takes the routed database as it is. The ECO stopped in
+# legalization on the routed top (run T7, DPL-0036), so it is not yet in
+# the default chain; TOP_FINAL_SOURCE = $(TOP)/7_eco.odb takes the ECO's
+# database once it writes one, and the record of such a run must say so.
+TOP_FINAL_SOURCE ?= $(TOP)/6_route.odb
 
 $(eval $(call content_stamp,$(TOP)/stamps/final.sha,$(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
   $(TOP_FLOW)/setup.tcl $(TOP_REPORT) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/timing.tcl))

@@ -42,6 +42,12 @@ T6      finback_rlc  ``aa60aa4``  global rt  -134.0       -19.0     -101.9 (ff) 
 T6b     finback_rlc  ``4c62387``  tree       -24.7        -0.35     +2.3 (ff)    --      --          4,483 um2 cells after the tree
 C8      both         ``944b96b``  placement  +82.5/-2.8   0/-0.01   --           --      --          12 of 12 passed, 26,707 top cells
 C9      both         ``5f9d974``  placement  +82.5/-2.8   0/-0.01   --           --      --          12 of 12 passed, as C8
+C10     both         ``43eae58``  placement  +82.5/-2.8   0/-0.01   --           --      --          12 of 12 passed, 15 minutes
+W5      rlc_channel  ``43eae58``  sign-off   +47.7        0         +2.8 (sh)    --      0 (deck)    as W4 on a rebuilt machine, PASS
+T7      finback_rlc  ``43eae58``  global rt  -89.7        -1.6      -97.9 (ff)   0       --          30,173 cells, setup repaired
+T7      finback_rlc  ``43eae58``  routed     -128.9       -9.9      -105.3 (ss)  --      74 (router) no ECO (DPL-0036), GDS
+T7a     finback_rlc  ``43eae58``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    FAIL, 13 passed
+T7b     finback_rlc  ``eb7514b``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    OPEN, 21 passed, 8 open
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ==========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -59,5 +65,7 @@ in ``top_cts_global_route.rst`` (T3), the whole runs on the ECO layout in
 both levels in ``flat_first_both_levels.rst`` (X2), and the top on the
 routed partition's views in ``top_route.rst`` (T4, T5), and the request
 slices and the routed clock schedule in ``top_request_slices.rst`` (T6,
-T6b). The ``(sh)`` mark is
-shift mode.
+T6b), and the routed top with its whole runs in ``top_route_t7.rst`` (T7,
+T7a, T7b), the partition rebuilt on a new machine and on guarded
+assertions in ``channel_whole_signoff_eco.rst`` (W5, W6). The ``(sh)``
+mark is shift mode.

@@ -49,3 +49,22 @@ Two margins are thin. Hold in shift at FF is +2.8 ps and in func at FF
 +7.4 ps, while flat timing is expected to read a block's hold 4 to 6 ps
 worse than the block alone. The partition's mutant survivors 20, 95 and
 104 are unchanged from run M1.
+
+Run W5: the partition rebuilt on a new machine
+==============================================
+
+The build folder of the earlier runs was lost when the machine was
+replaced. ``make views-channel`` rebuilt the partition from commit
+``43eae58`` (its flow and RTL unchanged since ``6890449``) at the default
+4 threads, detailed route and ECO at 8, in 47 minutes. The final stage
+gave the same figures as run E1: setup +46.0 ps at SS, hold +7.4 ps at FF,
+2,112 hold buffers, 4.40% of the cell area.
+
+``signoff run signoff/rlc_channel.toml -j 4 --out build/signoff/rlc_channel_w5``
+on that layout took 25 minutes and ended in ``SIGNOFF PASS rlc_channel:
+27 passed`` (the record check now counts as passed, 17 of 17 items, where
+W4 had it not applicable), with frozen, macros, antenna, rebuilt, levels,
+goals and faults not applicable. Its figures equal W4's (setup +47.7 ps,
+shift hold +2.8 ps, cell area 3,501.5 um2, 3.10 mW), except the bench's
+cycle count, 44,618 against 44,586. The run was not recorded with
+``--record``, so ``runs/signoff.csv`` keeps W4's figures.

@@ -93,3 +93,11 @@ again at global route and the schedule's rounds to run C8's tree, from a
 fresh clone with an empty HOME. All 12 steps passed (``ci: 12 passed, 0
 failed``) in 30 minutes: function_top 608 s, function_channel 724 s,
 flow_channel 559 s, flow_top 795 s, early_top 104 s, scan_shift 202 s.
+
+Run C10 repeated the CI run on commit ``43eae58``, which pins the top's
+thread counts (8 for its stages, so the top's placement in CI now runs at
+8 threads) and caps its detailed route, from a fresh clone with an empty
+HOME, on the new machine. All 12 steps passed (``ci: 12 passed, 0
+failed``) in about 15 minutes: function_top 352 s, function_channel
+400 s, flow_channel 217 s, flow_top 465 s, early_top 44 s, scan_shift
+109 s.

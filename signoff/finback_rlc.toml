@@ -102,6 +102,20 @@ model = ["sim/fakeram_256x128.sv"]
 # Crossings
 # ----------------------------------------------------------------------
 
+# The partitions take their reset pins straight into two-flop reset
+# synchronizers of their own, which the partition's own crossings check
+# judges (run W5); at this level a partition is a timing view only.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ch_rst_n0", "ch_rst_n1", "ch_rst_n2", "ch_rst_n3",
+          "ch_rst_n4", "ch_rst_n5", "ch_rst_n6", "ch_rst_n7"]
+to     = ["u_channel0.core_rst_n", "u_channel1.core_rst_n", "u_channel2.core_rst_n", "u_channel3.core_rst_n",
+          "u_channel4.core_rst_n", "u_channel5.core_rst_n", "u_channel6.core_rst_n", "u_channel7.core_rst_n",
+          "u_channel0.ch_rst_n", "u_channel1.ch_rst_n", "u_channel2.ch_rst_n", "u_channel3.ch_rst_n",
+          "u_channel4.ch_rst_n", "u_channel5.ch_rst_n", "u_channel6.ch_rst_n", "u_channel7.ch_rst_n"]
+modes  = ["func"]
+reason = "reset pins of the hardened partitions, each taken into the partition's own two-flop reset synchronizers, which the partition's crossings check judges"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ch_rst_n0", "ch_rst_n1", "ch_rst_n2", "ch_rst_n3",

@@ -11,6 +11,10 @@ channel partition `rlc_channel`.
 
 ![Placed top level (run T6): partitions (lower row) and SRAMs in dark grey, read registers in red and olive, LLR links in pink and request slices in dark red in the link boxes above the channels, LLR arbiter in brown, request arbiter in navy, command decoder in orange](doc/images/finback_rlc_place.png)
 
+The routed top (run T7, routing layers M1 to M7 from its GDS, commit `eb7514b`):
+
+![Routed top level (run T7) from its GDS, routing layers only](doc/images/finback_rlc_route.png)
+
 The partition as placed (run T2, cells coloured by module) and as routed
 after its ECO (run E1, routing layers M1 to M6 from its GDS):
 <img src="doc/images/rlc_channel_place.png" width="200" alt="Placed rlc_channel">
@@ -19,33 +23,33 @@ after its ECO (run E1, routing layers M1 to M6 from its GDS):
 ## Status
 
 The design is **not signed off**. The channel partition is routed to GDS
-with its hand-off views, and its whole sign-off run on that layout (W4)
-gives SIGNOFF PASS. The top is the open level.
+with its hand-off views, and its whole sign-off run gives SIGNOFF PASS
+(run W4, repeated as run W5 on a rebuilt machine with the same figures).
+The top is the open level.
 
-The top of commit `86f14ce` (run T5) reached detailed routing: its global
-route has no overflow, setup after repair at global route reads -175.2 ps
-at SS, and hold was left to the routed ECO. Its detailed route brought the
-router's violations from 29,086 to 7 over 18 iterations and about four and
-a half hours; the last ones are M3 spacing misses along the SRAMs' top
-edge, where the link boxes start without a halo. The router was still
-running at this commit, and no routed database, GDS or whole sign-off run
-of the top exists yet (`runs/top_route.rst`).
+The top is now routed to GDS through `make` (run T7, commit `43eae58`
+with the ECO and check changes of `eb7514b`; `runs/top_route_t7.rst`):
+placement, tree and global route (no overflow, setup -89.7 ps at SS after
+repair), a detailed route stopped after 12 iterations with 74 router
+violations, extraction and GDS. The routed ECO stopped in legalization,
+so hold is unrepaired, and the final files come from the routed database
+as it is. The first whole sign-off run of the top on that layout (T7a)
+ended in SIGNOFF FAIL with 13 checks passed; the rerun after the pending
+list and one crossing entry were corrected (T7b) ended in SIGNOFF OPEN
+with 21 checks passed and gatesim, routing, ir, drc, lvs, slack, clocks
+and electrical open. Every miss has its row and figure in
+`signoff/pending`.
 
-Two changes that run T5 called for are in the RTL and the flow since then
-(run T6, `runs/top_request_slices.rst`). A two-entry skid buffer registers
-each partition's requests in its link box before the request arbiter
-(specification, section 14, review row R24), and the clock schedule now
-delays each group at its feed buffer, which brings the reset synchronizers
-back with the other registers. After the tree, run T6 missed setup by
-26.0 ps on one endpoint (run T5: -155.2 ps, TNS -14.4 ns) and met hold at
-every corner. With global-route parasitics the trees that span the die
-came out about 100 ps later than the placement estimate, and setup after
-repair read -134.0 ps. Scheduling the groups again on global-route
-parasitics (run T6b) aligned their means but not the spread inside the
-other registers, which sets the worst paths, so the global-route stage now
-only reads the SDC again on its parasitics (run T6c). The RTL is frozen (specification,
-section 14), with three listed changes. Each figure below names the run
-and commit that made it.
+The routed top misses setup by 128.9 ps at SS on the LLR chain: a
+partition at the east end drives its `llr_tdata` through the AND-OR cells
+of four link boxes into the LLR arbiter in one cycle. Hold misses by up to
+105 ps in func and 160 ps in shift, the worst at an SRAM's write-data
+input (func SS) and at the LLR arbiter's scan inputs (func TT and FF,
+shift). Hold was met at every corner after the tree; with routed
+parasitics the clock groups moved apart (the other registers at 654 to
+804 ps against 616 to 652 ps for the read registers at SS). The RTL is
+frozen (specification, section 14), with two listed changes. Each
+figure below names the run and commit that made it.
 
 Closed:
 - the specification, interface specification, review table (24 rows) and
@@ -55,48 +59,61 @@ Closed:
   proof of the two versions), and the request slices at `f0fea5d`; bench,
   coverage and mutants pass after each;
 - the bench: 12 runs pass at both levels, `release_cycles` 256; mutants and
-  coverage pass at both levels, and coverage runs in CI (runs C5 to C8);
+  coverage pass at both levels, and coverage runs in CI (runs C5 to C10);
 - the partition: placement with port buffers and a buffered scan enable,
   clock tree, global and detailed routing with no marker, a scripted
   shift-mode hold ECO on the routed database, GDS, LEF, Liberty for ss, tt
   and ff (each written in a session of its own from the routed database and
   its SPEF, from constraints without `set_driving_cell`), netlist, SPEF and
   SDC, all through `make views-channel`;
-- the partition's whole sign-off run on the ECO layout (run W4): SIGNOFF
-  PASS, 26 checks passed, in both modes at SS, TT and FF, including bench,
-  gate simulation, coverage, mutants, equivalence, crossings, routing, DRC,
-  LVS trace, grid, power and IR drop; its thinnest margin is shift hold at
-  FF, +2.8 ps;
+- the partition's whole sign-off run on the ECO layout (runs W4 and W5):
+  SIGNOFF PASS, 27 checks passed, in both modes at SS, TT and FF, including
+  bench, gate simulation, coverage, mutants, equivalence, crossings,
+  routing, DRC, LVS trace, grid, power and IR drop; its thinnest margin is
+  shift hold at FF, +2.8 ps;
 - the partition's own targets: insertion 216 ps from its pin (250 allowed),
   hold buffers 4.40% of its cell area, SLVT 19.2%, 82.6% of M6 tracks free,
   static IR drop 0.37% (1% allowed), and the scan shift simulation through
   the eight chains of its routed netlist;
-- the top's global route without overflow (runs T4 to T6), and its
-  floorplan and scan checks on the new placement;
+- the top through `make`: global route without overflow, detailed route,
+  extraction and GDS (run T7), and whole sign-off runs on that layout (T7a,
+  T7b) in which lock, size, placement, structure, design, grid, rtl, equiv,
+  crossings, parasitics, corners, sdc, constrained, exceptions, power,
+  macros, bench, coverage, mutants, levels and goals pass;
+- on the routed top: the scan shift simulation through every chain of both
+  routed netlists (10,842 bits), flat timing with the flat hold report and
+  clock figures in both modes at three corners, the layout figures and the
+  routed floorplan check (run T7);
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, and the layout figures, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
-- the top's routed database, ECO, GDS, hand-off views, whole sign-off run
-  and flat timing on a routed top (the last flat report, run X2, is on the
-  unrouted T3 top);
-- the top's setup: -134.0 ps at SS after repair at global route in run T6,
-  from the `llr_tready` port and the LLR AND-OR chain into the LLR
-  arbiter's port buffer, with 174 ps of spread inside the other registers'
-  clock (run T6b); run T6c had not finished when this was written;
-- the top's clock: partition flops scheduled at 671 ps after the tree (600
-  allowed flat), 427 to 432 ps from the port to the partition pins (270
-  planned), and 142 ps of skew over all groups after the tree (100
-  allowed), 268 ps with global-route parasitics (run T6);
-- the router's remaining violations (run T5): M3 spacing along the
-  merged-bit SRAMs' top edge, where the link boxes start without a halo,
-  after most of the earlier ones had gathered in the LLR arbiter's port
-  buffer at the north centre;
+- the top's whole sign-off: SIGNOFF OPEN in run T7b, open in gatesim,
+  routing, ir, drc, lvs, slack, clocks and electrical;
+- the top's setup: -128.9 ps at SS on the routed layout, on the LLR chain
+  from partition 7's `llr_tdata` through four link boxes into the LLR
+  arbiter (flat: -182.5 ps);
+- the top's hold: -105.3 ps in func and -160.4 ps in shift (sign-off), up
+  to -204.0 ps flat; the routed ECO stopped in legalization (DPL-0036), so
+  no hold repair has run on the routed top;
+- the top's clock: 804.3 ps of core_clk insertion flat (600 allowed),
+  197.9 ps of skew (100), 459.3 ps from the port to the partition pins
+  (270), port-register skew 117 ps (44.4) and 274 ps of clock slew on
+  request slice 7 (60);
+- 950 pins over the slew limit at SS, and a static drop of 3.61% (2%
+  allowed) at the top;
+- 74 router violations left after 12 iterations, at the top of the
+  column gaps under link boxes 0 and 3, with 6 deck markers and 7 shorts
+  there, and 1,376 n-wells without a tap reported inside partition 7's
+  footprint, not yet read;
+- the top's gate simulation: 22 of 24 runs stop on a partition RTL
+  assertion that judges before reset has acted (run T7a); with those assertions guarded until reset has been seen,
+  all 48 runs of the synthesized top passed in a trial;
 - mutants that no bench can show: partition 20, 95 and 104, top 7, 27
   (earlier 26), 95 and 105; partition mutant 104 and top mutant 7 are
   argued, not proved, to be invisible at the ports;
-- the top holds about 29,800 cells after its tree (run T6) against about
+- the top holds 30,173 cells after global route (run T7) against about
   17,000 planned; the lock's `cells` (50,000 and 34,000) is twice the
   specification's planned sizes, and the documents keep the
   specification's figures.
@@ -109,32 +126,34 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | W4, `6890449` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (26 in W4) | W5, `43eae58`; W4, `6890449` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 passed, 8 open | T7b, `eb7514b` |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +47.7 ps SS func | W4, `6890449` |
 | Hold, partition (sign-off) | >= 0 | func +7.4 ps, shift +2.8 ps (FF) | W4, `6890449` |
-| core_clk setup, top | WNS >= 0 | -26.0 ps after the tree (one endpoint), -134.0 ps after repair at global route (LLR port buffer) | T6, `aa60aa4` |
-| Flat setup / hold, both levels | >= 0 | -636.6 ps / -78.1 ps func, -447.4 ps hold shift (top unrouted) | X2, `6890449` |
+| core_clk setup, top | WNS >= 0 | -128.9 ps SS func, routed (sign-off; LLR chain into the LLR arbiter) | T7b, `eb7514b` |
+| Hold, top | >= 0 | func -105.3 ps (SS), shift -160.4 ps (SS), not repaired | T7b, `eb7514b` |
+| Flat setup / hold, both levels | >= 0 | -182.5 ps / -109.7 ps func, -204.0 ps hold shift (routed top, no ECO) | T7, `eb7514b` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
 | Partition outline | 1.5:1 | 63.18 x 95.04 um, 1.504 | P1, `25901f4` |
 | Starting utilization | 57% | 56.9% (62.3% after routing and the ECO) | T2, W4 |
 | M6 tracks left to the top | at least a third | 82.6% free after routing | E1, `6890449` |
 | Partition layers | M1 to M6 | M6 highest, routed | W4, `6890449` |
-| Top layers | signals to M7, M8 and M9 power | held at global route, no overflow | T4, `81f95f4` |
+| Top layers | signals to M7, M8 and M9 power | routed on M2 to M7, 74 router violations left | T7, `43eae58` |
 | Channels between partitions and macros | <= 12 um | 12.000 um widest | T4, `81f95f4` |
 | Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk; shift simulation of the routed netlist passes | W4, `6890449` |
-| Scan chains, top | 8, <= 800 flops | 8 x 683-684 | T6, `aa60aa4` |
-| SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.3% | E1, T3 |
+| Scan chains, top | 8, <= 800 flops | 8 x 683-684; shift simulation of both routed netlists passes | T7, `eb7514b` |
+| SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.8% | T7, `eb7514b` |
 | Partition cells at first synthesis | about 25,000 | 23,649 (depth 3) | S1, `cd2371a` |
 | Top cells at first synthesis | about 17,000 | 18,670 | S1, `cd2371a` |
 | Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 90% | W4, `6890449` |
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 18 of 20 | M1 (section 4), `f0fea5d` |
 | Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
-| core_clk skew / insertion, flat | 100 ps / 600 ps | 244.4 ps / 820.7 ps (missed) | X2, `6890449` |
-| core_clk to the partition pins | 270 ps | 428 to 432 ps after the tree; partition flops scheduled at 671 ps (missed) | T6, `aa60aa4` |
-| core_clk insertion inside the partition | 250 ps | 214 to 216 ps from its pin | X2, `6890449` |
-| ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.8 ps flat | X2, `6890449` |
-| Hold buffers | < 10% of cell area | partition 4.40%, top 2.24%, total 4.08% | X2, `6890449` |
-| Static IR drop | 1% partition, 2% top | partition 0.37%; top not run | W4, `6890449` |
+| core_clk skew / insertion, flat | 100 ps / 600 ps | 197.9 ps / 804.3 ps (missed) | T7, `eb7514b` |
+| core_clk to the partition pins | 270 ps | 459.3 ps flat on the routed top (missed) | T7, `eb7514b` |
+| core_clk insertion inside the partition | 250 ps | 230.8 ps from its pin, flat | T7, `eb7514b` |
+| ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.0 ps flat | T7, `eb7514b` |
+| Hold buffers | < 10% of cell area | partition 4.40%, top 1.53%, total 4.00% (top hold not repaired) | T7, `eb7514b` |
+| Static IR drop | 1% partition, 2% top | partition 0.37%; top 3.61% VDD, 3.02% VSS (missed) | W5; T7b, `eb7514b` |
 
 ## Repository
 
@@ -183,7 +202,7 @@ ends with `ci: N passed, N failed`.
 | `make eco-channel` | the shift-mode hold ECO on the routed partition |
 | `make views-channel` | partition GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC in `build/rlc_channel/handoff` |
 | `make place-top`, `make cts-top`, `make global-route-top` | top synthesis and placement on the partition's views, clock tree, global routing |
-| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | top detailed routing, the routed ECO, extraction, GDS and hand-off files (detailed routing reached in run T5; `TOP_FINAL_SOURCE` picks the database that extraction starts from) |
+| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | top detailed routing, the routed ECO, extraction, GDS and hand-off files (run T7; extraction takes the routed database by default, since the ECO stops in legalization; `TOP_FINAL_SOURCE` picks another) |
 | `make check-floorplan` | floorplan and scan target checks of both levels |
 | `make scan-shift-sim`, `make scan-shift-sim-final` | a pattern shifted through every scan chain of both placed, or both routed, netlists |
 | `make xcheck-sim` | four-state RTL simulation: no control output unknown after reset |
