@@ -258,9 +258,17 @@ module rlc_buffer_ctrl
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks judge only once reset has acted: a simulation may start from
+  // any state, and the reset synchronizers take cycles to assert reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset)
+      reset_seen <= 1'b1;
+
   // Words arrive at least four cycles apart, so one access is in flight.
   always @(posedge clk)
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       single_access: assert (!(issue && (stage1_valid || stage2_valid || stage3_valid)));
       no_access_in_release: assert (!(release_phase && (issue || stage3_valid)));
     end

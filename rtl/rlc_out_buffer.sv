@@ -107,8 +107,16 @@ module rlc_out_buffer
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The check judges only once reset has acted: a simulation may start from
+  // any state, and the reset synchronizers take cycles to assert reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (!reset)
+    if (reset)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && !reset)
       no_overflow: assert (!(write && !pop && entry_valid[DEPTH-1]));
 
 endmodule
