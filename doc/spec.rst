@@ -661,4 +661,14 @@ finback_rlc        A two-entry skid buffer ``rlc_skid`` of 59 bits       run T5,
                    empty it. Requests reach the arbiter one cycle
                    later. Run T5 missed setup at SS by 155.2 ps on
                    ``u_req_arbiter/last_granted[1]`` after the tree.
+rlc_buffer_ctrl,   The three simulation assertions (``single_access``,   whole run T7a,
+rlc_out_buffer     ``no_access_in_release``, ``no_overflow``) judge      gate simulation
+                   only once reset has been high since the start. From   of the top: 22 of
+                   a random start they fired before the partition's      24 runs stopped
+                   reset synchronizer had asserted reset. The register
+                   that records it drives nothing but the assertions,
+                   and the partition's equivalence check passes (run
+                   W6), but synthesis maps the partition differently:
+                   its routed setup slack is +22.3 ps instead of
+                   +47.7 ps at SS.
 =================  ====================================================  ==================

@@ -47,7 +47,9 @@ W5      rlc_channel  ``43eae58``  sign-off   +47.7        0         +2.8 (sh)   
 T7      finback_rlc  ``43eae58``  global rt  -89.7        -1.6      -97.9 (ff)   0       --          30,173 cells, setup repaired
 T7      finback_rlc  ``43eae58``  routed     -128.9       -9.9      -105.3 (ss)  --      74 (router) no ECO (DPL-0036), GDS
 T7a     finback_rlc  ``43eae58``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    FAIL, 13 passed
-T7b     finback_rlc  ``eb7514b``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    OPEN, 21 passed, 8 open
+T7b     finback_rlc  ``2ab92ad``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    OPEN, 21 passed, 8 open
+W6      rlc_channel  ``612d046``  sign-off   +22.3        0         +4.2 (sh)    --      0 (deck)    guarded assertions, record failed
+W6b     rlc_channel  ``612d046``  sign-off   +22.3        0         +4.2 (sh)    --      0 (deck)    as W6 with --record
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ==========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

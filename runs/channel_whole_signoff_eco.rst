@@ -68,3 +68,58 @@ goals and faults not applicable. Its figures equal W4's (setup +47.7 ps,
 shift hold +2.8 ps, cell area 3,501.5 um2, 3.10 mW), except the bench's
 cycle count, 44,618 against 44,586. The run was not recorded with
 ``--record``, so ``runs/signoff.csv`` keeps W4's figures.
+
+Run W6: the partition on the guarded assertions
+===============================================
+
+Commit ``612d046`` guards the partition's three RTL assertions until reset
+has been high (specification, section 14, failing test: the top's gate
+simulation in whole run T7a). The partition was rebuilt from synthesis on
+it in a second checkout, at the same thread counts, in 47 minutes.
+Synthesis gave the same 24,031 cells, and the guard's register does not
+appear in the netlist, but the netlist differs from the earlier one in
+its mapping (about 35,000 changed lines with the source attributes left
+out); a synthesis of the earlier RTL in a third checkout matched the
+earlier netlist exactly, so the difference comes from the RTL change.
+The final stage read setup +19.2 ps at SS, hold +6.3 ps at FF and 2,236
+hold buffers (4.64% of the cell area).
+
+A first whole run was started while ``make`` was still writing the GDS,
+and failed lvs on the earlier GDS (582,672 wires missing); it was stopped
+and started again on the finished files. That run (``-j 10 --out
+build/signoff/rlc_channel_w6``, 25 minutes) passed 26 checks and failed
+only record, whose setup slack (+22.3 ps) lies more than 17.8 ps from the
+figure recorded in ``runs/signoff.csv`` (+47.7 ps, run W4). The whole run
+was repeated with ``--record`` as run W6b, which writes the new figures
+instead of comparing them.
+
+==============================  ============================  ===================
+Figure (run W6)                 Value                         Limit
+==============================  ============================  ===================
+Setup, func SS / TT / FF        +22.3 / +154.4 / +202.3 ps    0
+Hold, func SS / TT / FF         +26.0 / +14.3 / +6.3 ps       0
+Hold, shift FF                  +4.2 ps                       0
+Cell area, power at TT          3,512.0 um2, 3.10 mW          --
+Gate simulation                 24 of 24 runs                 all
+Mutants                         survivors 20, 95 and 104      as W4
+==============================  ============================  ===================
+
+The scan shift simulation through the eight chains of the new routed
+netlist passed (``scan_shift_sim.py --level rlc_channel --stage
+6_final``, 4,848 bits compared, 40 s). A copy of the RTL in which the
+buffer controller issues accesses in the release phase still stopped on
+``no_access_in_release`` at 12.3 us in the top's RTL bench, from the
+default start and from a random one, so the guard does not switch the
+check off after reset.
+
+The top of run T7 stands on the earlier partition (run W5). Its views
+differ from the new partition's, so the top is rebuilt on them at the next
+top run, and until then the top's gate simulation item stays open.
+
+Run W6b (``signoff run signoff/rlc_channel.toml -j 12 --record``, 15
+minutes) ended in ``SIGNOFF PASS rlc_channel: 26 passed``, with frozen,
+macros, antenna, rebuilt, levels, goals, faults and record not applicable,
+and wrote its figures into ``runs/signoff.csv``: setup +22.3 ps, hold
++4.2 ps (shift, FF), cell area 3,512.0 um2, 3.10 mW. Mutants caught
+96.7% (29 of 30), control 90% (18 of 20), with the same three survivors;
+lines and branches 100%; static drop 0.37% on VDD and VSS.

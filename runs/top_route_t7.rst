@@ -170,8 +170,10 @@ The misses, each now a row of ``signoff/pending`` with its figure:
   reset at all. A trial with the three RTL assertions of the partition
   (two in ``rlc_buffer_ctrl``, one in ``rlc_out_buffer``) guarded until
   reset has been seen passed all 48 runs of the synthesized top (12
-  tests, 4 starts each, with the check's own command lines). Section 7
-  covers that change.
+  tests, 4 starts each, with the check's own command lines). That
+  change is commit ``612d046``, and the partition's whole run on it is
+  run W6 (``channel_whole_signoff_eco.rst``); the top has not been
+  rebuilt on the new partition.
 * crossings: the reset entry took the reset ports into the partitions'
   reset pins, which at this level are pins of a timing view, not
   flip-flops. The partitions take them into their own two-flop

@@ -23,9 +23,9 @@ after its ECO (run E1, routing layers M1 to M6 from its GDS):
 ## Status
 
 The design is **not signed off**. The channel partition is routed to GDS
-with its hand-off views, and its whole sign-off run gives SIGNOFF PASS
-(run W4, repeated as run W5 on a rebuilt machine with the same figures).
-The top is the open level.
+with its hand-off views, and its whole sign-off run gives SIGNOFF PASS:
+run W6b on the current RTL, and runs W4 and W5 on the RTL before the
+assertion guard of commit `612d046`. The top is the open level.
 
 The top is now routed to GDS through `make` (run T7, commit `43eae58`
 with the ECO and check changes of `eb7514b`; `runs/top_route_t7.rst`):
@@ -48,7 +48,7 @@ input (func SS) and at the LLR arbiter's scan inputs (func TT and FF,
 shift). Hold was met at every corner after the tree; with routed
 parasitics the clock groups moved apart (the other registers at 654 to
 804 ps against 616 to 652 ps for the read registers at SS). The RTL is
-frozen (specification, section 14), with two listed changes. Each
+frozen (specification, section 14), with three listed changes. Each
 figure below names the run and commit that made it.
 
 Closed:
@@ -56,7 +56,8 @@ Closed:
   reference model, with vectors that a bench run checks;
 - the full RTL of both levels, frozen at `f1582ea`, the request arbiter's
   pick rewritten at `2db9d5b` with its grants unchanged (Yosys equivalence
-  proof of the two versions), and the request slices at `f0fea5d`; bench,
+  proof of the two versions), the request slices at `f0fea5d`, and the
+  partition's assertions guarded until reset at `612d046`; bench,
   coverage and mutants pass after each;
 - the bench: 12 runs pass at both levels, `release_cycles` 256; mutants and
   coverage pass at both levels, and coverage runs in CI (runs C5 to C10);
@@ -66,11 +67,12 @@ Closed:
   and ff (each written in a session of its own from the routed database and
   its SPEF, from constraints without `set_driving_cell`), netlist, SPEF and
   SDC, all through `make views-channel`;
-- the partition's whole sign-off run on the ECO layout (runs W4 and W5):
-  SIGNOFF PASS, 27 checks passed, in both modes at SS, TT and FF, including
-  bench, gate simulation, coverage, mutants, equivalence, crossings,
-  routing, DRC, LVS trace, grid, power and IR drop; its thinnest margin is
-  shift hold at FF, +2.8 ps;
+- the partition's whole sign-off run on the ECO layout: SIGNOFF PASS in
+  both modes at SS, TT and FF, including bench, gate simulation, coverage,
+  mutants, equivalence, crossings, routing, DRC, LVS trace, grid, power
+  and IR drop (run W6b on the current RTL; runs W4 and W5, 27 checks, on
+  the layout that the top of run T7 uses); its thinnest margin is shift
+  hold at FF, +4.2 ps in run W6 (+2.8 ps in W5);
 - the partition's own targets: insertion 216 ps from its pin (250 allowed),
   hold buffers 4.40% of its cell area, SLVT 19.2%, 82.6% of M6 tracks free,
   static IR drop 0.37% (1% allowed), and the scan shift simulation through
@@ -108,8 +110,10 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   there, and 1,376 n-wells without a tap reported inside partition 7's
   footprint, not yet read;
 - the top's gate simulation: 22 of 24 runs stop on a partition RTL
-  assertion that judges before reset has acted (run T7a); with those assertions guarded until reset has been seen,
-  all 48 runs of the synthesized top passed in a trial;
+  assertion that judges before reset has acted (run T7a); the assertions now wait until reset has been high (commit
+  `612d046`, partition run W6b), and all 48 runs of the synthesized top
+  passed with that change in a trial, but the top has not been rebuilt on
+  the new partition;
 - mutants that no bench can show: partition 20, 95 and 104, top 7, 27
   (earlier 26), 95 and 105; partition mutant 104 and top mutant 7 are
   argued, not proved, to be invisible at the ports;
@@ -126,12 +130,12 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (26 in W4) | W5, `43eae58`; W4, `6890449` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 passed, 8 open | T7b, `eb7514b` |
-| core_clk setup, partition (sign-off) | WNS >= 0 | +47.7 ps SS func | W4, `6890449` |
-| Hold, partition (sign-off) | >= 0 | func +7.4 ps, shift +2.8 ps (FF) | W4, `6890449` |
-| core_clk setup, top | WNS >= 0 | -128.9 ps SS func, routed (sign-off; LLR chain into the LLR arbiter) | T7b, `eb7514b` |
-| Hold, top | >= 0 | func -105.3 ps (SS), shift -160.4 ps (SS), not repaired | T7b, `eb7514b` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (current RTL); 27 checks on the layout under run T7 | W6b, `612d046`; W5, `43eae58` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 passed, 8 open | T7b, `2ab92ad` |
+| core_clk setup, partition (sign-off) | WNS >= 0 | +22.3 ps SS func (+47.7 ps on the layout under run T7) | W6b, `612d046`; W5 |
+| Hold, partition (sign-off) | >= 0 | func +6.3 ps, shift +4.2 ps (FF); +7.4 and +2.8 ps under run T7 | W6b, `612d046`; W5 |
+| core_clk setup, top | WNS >= 0 | -128.9 ps SS func, routed (sign-off; LLR chain into the LLR arbiter) | T7b, `2ab92ad` |
+| Hold, top | >= 0 | func -105.3 ps (SS), shift -160.4 ps (SS), not repaired | T7b, `2ab92ad` |
 | Flat setup / hold, both levels | >= 0 | -182.5 ps / -109.7 ps func, -204.0 ps hold shift (routed top, no ECO) | T7, `eb7514b` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
 | Partition outline | 1.5:1 | 63.18 x 95.04 um, 1.504 | P1, `25901f4` |
@@ -145,7 +149,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.8% | T7, `eb7514b` |
 | Partition cells at first synthesis | about 25,000 | 23,649 (depth 3) | S1, `cd2371a` |
 | Top cells at first synthesis | about 17,000 | 18,670 | S1, `cd2371a` |
-| Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 90% | W4, `6890449` |
+| Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 90% | W6b, `612d046` |
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 18 of 20 | M1 (section 4), `f0fea5d` |
 | Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
 | core_clk skew / insertion, flat | 100 ps / 600 ps | 197.9 ps / 804.3 ps (missed) | T7, `eb7514b` |
@@ -153,7 +157,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | core_clk insertion inside the partition | 250 ps | 230.8 ps from its pin, flat | T7, `eb7514b` |
 | ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.0 ps flat | T7, `eb7514b` |
 | Hold buffers | < 10% of cell area | partition 4.40%, top 1.53%, total 4.00% (top hold not repaired) | T7, `eb7514b` |
-| Static IR drop | 1% partition, 2% top | partition 0.37%; top 3.61% VDD, 3.02% VSS (missed) | W5; T7b, `eb7514b` |
+| Static IR drop | 1% partition, 2% top | partition 0.37%; top 3.61% VDD, 3.02% VSS (missed) | W6b; T7b, `2ab92ad` |
 
 ## Repository
 
