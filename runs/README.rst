@@ -49,6 +49,7 @@ T7      finback_rlc  ``43eae58``  routed     -128.9       -9.9      -105.3 (ss) 
 T7a     finback_rlc  ``43eae58``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    FAIL, 13 passed
 T7b     finback_rlc  ``2ab92ad``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    OPEN, 21 passed, 8 open
 W6      rlc_channel  ``612d046``  sign-off   +22.3        0         +4.2 (sh)    --      0 (deck)    guarded assertions, record failed
+C11     both         ``a03778b``  placement  +59.4/-0.9   0/-0.001  --           --      --          12 of 12 passed, 26,698 top cells
 W6b     rlc_channel  ``612d046``  sign-off   +22.3        0         +4.2 (sh)    --      0 (deck)    as W6 with --record
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ==========  ======================================
 

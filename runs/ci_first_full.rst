@@ -101,3 +101,13 @@ HOME, on the new machine. All 12 steps passed (``ci: 12 passed, 0
 failed``) in about 15 minutes: function_top 352 s, function_channel
 400 s, flow_channel 217 s, flow_top 465 s, early_top 44 s, scan_shift
 109 s.
+
+Run C11 repeated the CI run on commit ``a03778b``, which holds the guarded
+partition assertions of commit ``612d046`` and the records of runs T7 and
+W6, from a fresh clone with an empty HOME. All 12 steps passed (``ci: 12
+passed, 0 failed``) in about 17 minutes: function_top 375 s,
+function_channel 342 s, flow_channel 246 s, flow_top 315 s, early_top
+44 s, scan_shift 97 s. The top's placement on the placed partition's
+views read WNS -0.9 ps with 26,698 cells, and the partition's placement
++59.4 ps (runs C8 to C10: +82.5 ps), since synthesis maps the partition
+differently after the assertion guard (run W6).

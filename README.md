@@ -25,7 +25,9 @@ after its ECO (run E1, routing layers M1 to M6 from its GDS):
 The design is **not signed off**. The channel partition is routed to GDS
 with its hand-off views, and its whole sign-off run gives SIGNOFF PASS:
 run W6b on the current RTL, and runs W4 and W5 on the RTL before the
-assertion guard of commit `612d046`. The top is the open level.
+assertion guard of commit `612d046`. The top is the open level. `make` on
+the current commit builds run W6's partition and then the top on its
+views; the top of run T7 stands on the earlier partition.
 
 The top is now routed to GDS through `make` (run T7, commit `43eae58`
 with the ECO and check changes of `eb7514b`; `runs/top_route_t7.rst`):
@@ -60,7 +62,7 @@ Closed:
   partition's assertions guarded until reset at `612d046`; bench,
   coverage and mutants pass after each;
 - the bench: 12 runs pass at both levels, `release_cycles` 256; mutants and
-  coverage pass at both levels, and coverage runs in CI (runs C5 to C10);
+  coverage pass at both levels, and coverage runs in CI (runs C5 to C11);
 - the partition: placement with port buffers and a buffered scan enable,
   clock tree, global and detailed routing with no marker, a scripted
   shift-mode hold ECO on the routed database, GDS, LEF, Liberty for ss, tt
@@ -74,7 +76,7 @@ Closed:
   the layout that the top of run T7 uses); its thinnest margin is shift
   hold at FF, +4.2 ps in run W6 (+2.8 ps in W5);
 - the partition's own targets: insertion 216 ps from its pin (250 allowed),
-  hold buffers 4.40% of its cell area, SLVT 19.2%, 82.6% of M6 tracks free,
+  hold buffers 4.40% of its cell area (4.64% in run W6), SLVT 19.2%, 82.6% of M6 tracks free,
   static IR drop 0.37% (1% allowed), and the scan shift simulation through
   the eight chains of its routed netlist;
 - the top through `make`: global route without overflow, detailed route,
@@ -110,10 +112,10 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   there, and 1,376 n-wells without a tap reported inside partition 7's
   footprint, not yet read;
 - the top's gate simulation: 22 of 24 runs stop on a partition RTL
-  assertion that judges before reset has acted (run T7a); the assertions now wait until reset has been high (commit
-  `612d046`, partition run W6b), and all 48 runs of the synthesized top
-  passed with that change in a trial, but the top has not been rebuilt on
-  the new partition;
+  assertion that judges before reset has acted (run T7a); the assertions
+  now wait until reset has been high (commit `612d046`, partition run
+  W6b), and all 48 runs of the synthesized top passed with that change in
+  a trial, but the top has not been rebuilt on the new partition;
 - mutants that no bench can show: partition 20, 95 and 104, top 7, 27
   (earlier 26), 95 and 105; partition mutant 104 and top mutant 7 are
   argued, not proved, to be invisible at the ports;
