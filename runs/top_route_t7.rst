@@ -198,8 +198,16 @@ The misses, each now a row of ``signoff/pending`` with its figure:
   The deck found 4 M4.S.2 and 2 V4.S.1-2-3 markers at (86.48, 189.04) and
   (310.74, 188.99) um, and the trace 7 shorts, all among them.
 * lvs wells: 1,376 n-wells reach no tap; the first listed lie at
-  x = 571.878 um, inside partition 7's footprint. They were not read
-  further in this run.
+  x = 571.878 um, inside partition 7's footprint, among the partition's
+  own fillers and buffers. A KLayout script run by hand on the top's GDS
+  (not committed) counted 172 merged n-wells in the partition's GDS cell,
+  8 x 172 = 1,376, and 4,358 in the top outside the partitions. The check
+  at the top therefore flags every n-well of the partitions and none of
+  the top's own: it does not see the taps inside a hardened block. The
+  item stands in ``signoff/pending`` with a ``tool:`` reason, and the
+  partition's own wells item, which passes on the same GDS cell, stands
+  in for it. A ``--only lvs`` run with the item's own row then listed
+  both lvs items as open.
 
 Run T7b repeated the whole run on the same files after the pending list
 was rewritten with run T7a's figures and the crossing entry for the
@@ -256,5 +264,3 @@ On the same final files (``TOP_FINAL_SOURCE`` set to ``6_route.odb``):
   limits.
 - Router leftovers: the two column gaps under link boxes 0 and 3, from
   iteration 3 on.
-- The n-wells without taps listed at x = 571.878 um, inside partition 7's
-  footprint, need reading in the GDS.

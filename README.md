@@ -109,8 +109,13 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   allowed) at the top;
 - 74 router violations left after 12 iterations, at the top of the
   column gaps under link boxes 0 and 3, with 6 deck markers and 7 shorts
-  there, and 1,376 n-wells without a tap reported inside partition 7's
-  footprint, not yet read;
+  there;
+- the top's lvs wells item, open with a `tool:` reason: it reports 1,376
+  n-wells without a tap, exactly the 8 x 172 n-wells of the partitions
+  and none of the top's own, so the check at the top does not see the
+  taps inside a hardened block. The partition's own wells item, which
+  passes on the same GDS cell (runs W5, W6b), stands in; the n-wells were
+  counted with a KLayout script run by hand and not committed;
 - the top's gate simulation: 22 of 24 runs stop on a partition RTL
   assertion that judges before reset has acted (run T7a); the assertions
   now wait until reset has been high (commit `612d046`, partition run
