@@ -17,8 +17,7 @@ the top stands on the same views as runs T5 and T6.
 ===================================
 
 The machine is faster than the one of runs T5 and T6: placement, tree and
-global route of the top took 33 minutes together (run T6: about two
-hours at 6 threads). Placement and tree gave the same figures as runs T6
+global route of the top took 33 minutes together at 8 threads. Placement and tree gave the same figures as runs T6
 and T6b (placement WNS -9.8 ps, TNS -0.49 ns, 26,721 cells; after the tree
 WNS -24.7 ps, TNS -0.35 ns, hold +12.1 / +8.9 / +2.3 ps at SS / TT / FF,
 29,768 cells).
@@ -68,10 +67,11 @@ The 74 violations left lie in two places only, both at the top of the
 12 um gap between two SRAM columns and under a link box: x = 86 to 89 um
 (between ``u_mb_sram0`` and ``u_gb_sram1``, under link box 0) and x = 309
 to 311 um (between ``u_mb_sram3`` and ``u_gb_sram4``, under link box 3),
-y = 187 to 189 um, just below the SRAMs' top edge at 188.78 um. They are
+y = 187 to 189.5 um, around the SRAMs' top edge at 188.78 um. They are
 end-of-line keep-out and spacing misses and shorts on M2 to M5 and cut
-spacing on V3 and V4, on nets of the LLR chain (``channel_tdata``) and
-their buffers.
+spacing on V3 and V4, mostly between nets of the LLR chain
+(``channel_tdata``, ``llr_bus``), with a command bus buffer's net and LLR
+arbiter cells among them.
 
 3. Routed timing, before the ECO
 ================================
@@ -122,18 +122,20 @@ wrote a database.
   repair now sizes, swaps threshold flavors and swaps pins only
   (``-skip_buffering -skip_gate_cloning``, commit ``eb7514b``).
 * The second run extracted the routed layout (setup -128.9 ps at SS, hold
-  -105.3 ps at FF on 2,880 endpoints, TNS -72.1 ns), resized 316 cells and
+  -105.3 ps at the worst corner on 2,880 endpoints, TNS -72.1 ns), resized 316 cells and
   swapped pins on 255, which took setup to -88.0 ps, and added no delay
   buffers to the grant registers (their setup +60.6 ps). Hold repair ran
-  for 29 minutes and ended at -49.9 ps (TNS -1.5 ns, area +0.5%), with
-  RSZ-0064. Legalization with every old cell locked then failed
-  (DPL-0036): the new hold buffers of the SRAMs' write-data inputs, at the
-  pins on the SRAMs' west edges inside the full read-register channels,
-  found no free site within reach.
+  for about 30 minutes and ended at -49.9 ps (TNS -1.5 ns, area +0.5%),
+  with RSZ-0064. Legalization with every old cell locked then failed
+  (DPL-0036) on new hold buffers, among them those inside the SRAM
+  wrappers (``u_gb_sram0/hold*``). The SRAMs' pins face the read-register
+  channels, which the read registers fill; where each failing buffer
+  stood was not read.
 
 The final stage and every later check of this record therefore ran on the
 routed database as it was, without ECO (``TOP_FINAL_SOURCE`` set to
-``6_route.odb``), and hold at the top is unrepaired since the tree stage.
+``6_route.odb``), and no hold repair has run on the top since the tree
+stage.
 
 5. Whole sign-off run T7a
 =========================
@@ -254,13 +256,13 @@ On the same final files (``TOP_FINAL_SOURCE`` set to ``6_route.odb``):
   ``llr_tdata`` crosses more than two link boxes in a cycle, with the
   page's valid and last carried beside the data (an RTL change under the
   freeze rule, named by this record's setup miss).
-- Hold at the SRAMs' write-data inputs: the routed clock reaches the SRAM
-  clock pins 70 to 140 ps later than the tree's estimate. Either schedule
-  the groups on routed parasitics, or leave sites free at the SRAMs' west
-  edges inside the read-register channels for the ECO's hold buffers,
-  which found none (DPL-0036).
+- Hold at the SRAMs' write-data inputs: on the routed layout the SRAM
+  clock pins see the clock at 649 to 737 ps, against 617 to 646 ps in the
+  tree's estimate, at SS. Either schedule the groups on routed
+  parasitics, or leave sites free at the SRAMs' pin edges inside the
+  read-register channels for the ECO's hold buffers, which found none
+  (DPL-0036).
 - Slew: run design repair on the routed top before hold repair; the clock
   of request slice 7 and the core clock multiplexer's input break the
   limits.
-- Router leftovers: the two column gaps under link boxes 0 and 3, from
-  iteration 3 on.
+- Router leftovers: the two column gaps under link boxes 0 and 3.
