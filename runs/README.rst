@@ -50,6 +50,7 @@ T7a     finback_rlc  ``43eae58``  sign-off   -128.9       -9.9      -160.4 (sh) 
 T7b     finback_rlc  ``2ab92ad``  sign-off   -128.9       -9.9      -160.4 (sh)  --      6 (deck)    OPEN, 21 passed, 8 open
 W6      rlc_channel  ``612d046``  sign-off   +22.3        0         +4.2 (sh)    --      0 (deck)    guarded assertions, record failed
 C11     both         ``a03778b``  placement  +59.4/-0.9   0/-0.001  --           --      --          12 of 12 passed, 26,698 top cells
+C12     both         ``f7f8a01``  placement  +59.4/-0.9   0/-0.001  --           --      --          12 of 12 passed, as C11
 W6b     rlc_channel  ``612d046``  sign-off   +22.3        0         +4.2 (sh)    --      0 (deck)    as W6 with --record
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ==========  ======================================
 

@@ -111,3 +111,9 @@ function_channel 342 s, flow_channel 246 s, flow_top 315 s, early_top
 views read WNS -0.9 ps with 26,698 cells, and the partition's placement
 +59.4 ps (runs C8 to C10: +82.5 ps), since synthesis maps the partition
 differently after the assertion guard (run W6).
+
+Run C12 repeated the CI run on commit ``f7f8a01``, which splits the top's
+lvs pending row by item, from a fresh clone with an empty HOME. All 12
+steps passed (``ci: 12 passed, 0 failed``) in about 17 minutes:
+function_top 322 s, function_channel 407 s, flow_channel 204 s, flow_top
+348 s, early_top 62 s, scan_shift 107 s.

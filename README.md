@@ -62,7 +62,7 @@ Closed:
   partition's assertions guarded until reset at `612d046`; bench,
   coverage and mutants pass after each;
 - the bench: 12 runs pass at both levels, `release_cycles` 256; mutants and
-  coverage pass at both levels, and coverage runs in CI (runs C5 to C11);
+  coverage pass at both levels, and coverage runs in CI (runs C5 to C12);
 - the partition: placement with port buffers and a buffered scan enable,
   clock tree, global and detailed routing with no marker, a scripted
   shift-mode hold ECO on the routed database, GDS, LEF, Liberty for ss, tt
