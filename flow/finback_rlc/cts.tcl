@@ -75,6 +75,14 @@ foreach inst [$block getInsts] {
     $inst setLocation $port_x $port_y
   }
 }
+
+# The partition pins have 270 ps from the port. The multiplexer's output
+# gate and the partition branch's feed, root and taps are taken in SLVT,
+# which the top uses nowhere else: in LVT, run T14's global route put the
+# pins at 269.4 to 278.4 ps, through the gate and three BUFx24 stages of
+# about 45 ps each.
+set fast_buffer BUFx24_ASAP7_75t_SL
+[$block findInst u_core_clk_mux/_4_] swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
 estimate_parasitics -placement
 
 # ============================================================================
@@ -187,7 +195,8 @@ set branch_nets {}
 set shift       -6.0
 dict for {branch pins} $branches {
   puts "Branch $branch: [llength $pins] sinks"
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets $root_name] -load_pins $pins \
+  insert_buffer -buffer_cell [expr {$branch eq "partition" ? $fast_buffer : "BUFx24_ASAP7_75t_L"}] \
+    -net [get_nets $root_name] -load_pins $pins \
     -location [list [expr {$root_x + $shift}] [expr {$root_y - 2.0}]] \
     -buffer_name core_clock_${branch}_feed -net_name core_clock_$branch
   dict set branch_nets $branch [driven_net [lindex $pins 0]]
@@ -210,7 +219,7 @@ dict for {branch pins} $branches {
 # 270 ps from the port, which run T14's first global route missed at
 # 276 ps with no delay buffer on the branch, so its last taps drive four
 # pins each (about 110 um either side), one stage fewer.
-proc build_taps {net sinks tree_y prefix level leaf_sinks} {
+proc build_taps {net sinks tree_y prefix level leaf_sinks cell} {
   if {[llength $sinks] <= $leaf_sinks} {
     return
   }
@@ -223,14 +232,14 @@ proc build_taps {net sinks tree_y prefix level leaf_sinks} {
       lappend loads $pin
       set sum [expr {$sum + $x}]
     }
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets $net] -load_pins $loads \
+    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $loads \
       -location [list [expr {$sum / [llength $part]}] $tree_y] \
       -buffer_name ${prefix}_tap$level -net_name ${prefix}_tapped$level
-    build_taps [driven_net [lindex $loads 0]] $part $tree_y $prefix [expr {$level + 1}] $leaf_sinks
+    build_taps [driven_net [lindex $loads 0]] $part $tree_y $prefix [expr {$level + 1}] $leaf_sinks $cell
   }
 }
 
-proc build_trunk {net pins tree_y prefix leaf_sinks} {
+proc build_trunk {net pins tree_y prefix leaf_sinks cell} {
   set sinks {}
   set sum   0.0
   foreach pin $pins {
@@ -239,10 +248,10 @@ proc build_trunk {net pins tree_y prefix leaf_sinks} {
     set sum [expr {$sum + $x}]
   }
   set sinks [lsort -real -index 0 $sinks]
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
+  insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins \
     -location [list [expr {$sum / [llength $sinks]}] $tree_y] \
     -buffer_name ${prefix}_tap_root -net_name ${prefix}_tapped_root
-  build_taps [driven_net [lindex $pins 0]] $sinks $tree_y $prefix 1 $leaf_sinks
+  build_taps [driven_net [lindex $pins 0]] $sinks $tree_y $prefix 1 $leaf_sinks $cell
 }
 
 proc repeat_wire {load_pin cell name} {
@@ -273,7 +282,7 @@ set trunk_y     [dict create partition $partition_y sram [expr {$macro_y + 2.0}]
   read [expr {$macro_y + 3.0}] other [expr {$macro_y + 8.0}]]
 dict for {branch pins} $branches {
   build_trunk [dict get $branch_nets $branch] $pins [dict get $trunk_y $branch] core_clock_$branch \
-    [expr {$branch eq "partition" ? 4 : 2}]
+    [expr {$branch eq "partition" ? 4 : 2}] [expr {$branch eq "partition" ? $fast_buffer : "BUFx24_ASAP7_75t_L"}]
 }
 
 set repeaters 0

@@ -68,6 +68,10 @@ puts "South pins: [llength $south]"
 
 # The LLR port is centred above the middle of the die, where its port
 # buffer stands. The command port lies west of it and the request port east.
+# The LLR pins stand two tracks of the command pins' pitch apart: at one
+# pitch the 527 pins spanned 76 um, and after 5 iterations of run T14's
+# detailed route 2,258 violations lay in the LLR arbiter below them, whose
+# cells the placer packs under the port (50 to 70% cell density).
 proc bus {name width} {
   set names {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -76,23 +80,50 @@ proc bus {name width} {
   return $names
 }
 
-set llr_pins  [concat llr_tready llr_tvalid llr_tlast [bus llr_tid 3] [bus llr_tuser 9] [bus llr_tdata 512]]
-set west_pins [concat [bus cmd_data 64] cmd_valid cmd_ready core_rst_n core_clk]
+# The port's control pins stand in its middle, because llr_tready reaches
+# the ready register of every link box: at the west end of the wider port,
+# its path to link 7 was the worst at placement (-63.8 ps against -25.9 ps
+# in run T14, a placement probe on the partition's global-route views).
+set llr_data  [bus llr_tdata 512]
+set llr_pins  [concat [lrange $llr_data 0 255] llr_tready llr_tvalid llr_tlast [bus llr_tid 3] [bus llr_tuser 9] \
+  [lrange $llr_data 256 end]]
+set west_pins [concat [bus cmd_data 64] cmd_valid cmd_ready core_rst_n]
 set east_pins [concat req_ready req_valid [bus req_data 64]]
 
 set north_pitch 0.144
+set llr_pitch   0.288
 set block_gap   4.0
-set llr_start   [on_track [expr {$middle - [llength $llr_pins] * $north_pitch / 2}]]
+set llr_start   [on_track [expr {$middle - [llength $llr_pins] * $llr_pitch / 2}]]
 set west_start  [on_track [expr {$llr_start - $block_gap - [llength $west_pins] * $north_pitch}]]
-set east_start  [on_track [expr {$llr_start + [llength $llr_pins] * $north_pitch + $block_gap}]]
+set east_start  [on_track [expr {$llr_start + [llength $llr_pins] * $llr_pitch + $block_gap}]]
 set east_end    [expr {$east_start + [llength $east_pins] * $north_pitch}]
 set y [expr {$die_height - 0.12}]
 
-foreach {start names} [list $west_start $west_pins $llr_start $llr_pins $east_start $east_pins] {
+# core_clk stands above the root of the partition trunk, the mean of the
+# partition clock pins, because its multiplexer is moved under the port
+# and the partition branch starts there. Beside the command port, the
+# branch ran 176 um from the multiplexer (x 266.7 um) to its root
+# (x 323 um), and the partition pins reached 269.4 to 278.4 ps from the
+# port against the specification's 270 ps (run T14's global route). A port
+# pin that would fall within one pitch of it moves to the pitch beyond it.
+set clock_sum 0.0
+for {set channel 0} {$channel < 8} {incr channel} {
+  set box [[[$block findInst u_channel$channel] findITerm core_clk] getBBox]
+  set clock_sum [expr {$clock_sum + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+}
+set clock_x [on_track [expr {$clock_sum / 8}]]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $y] -pin_size $pin_size -force_to_die_boundary
+puts [format "core_clk at x %.3f um" $clock_x]
+
+foreach {start pitch names} [list $west_start $north_pitch $west_pins $llr_start $llr_pitch $llr_pins \
+                                 $east_start $north_pitch $east_pins] {
   set x $start
   foreach name $names {
+    if {abs($x - $clock_x) < $pitch - 1e-6} {
+      set x [on_track [expr {$clock_x + $pitch}]]
+    }
     place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $pin_size -force_to_die_boundary
-    set x [expr {$x + $north_pitch}]
+    set x [expr {$x + $pitch}]
   }
 }
 
@@ -115,4 +146,4 @@ for {set chain 0} {$chain < 8} {incr chain} {
     -pin_size $pin_size -force_to_die_boundary
   incr scan_pins 2
 }
-puts "North pins: [expr {[llength $west_pins] + [llength $llr_pins] + [llength $east_pins] + $scan_pins}]"
+puts "North pins: [expr {[llength $west_pins] + [llength $llr_pins] + [llength $east_pins] + $scan_pins + 1}]"
