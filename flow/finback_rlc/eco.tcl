@@ -242,9 +242,9 @@ global_route -end_incremental -allow_congestion \
 # ============================================================================
 
 # Decaps carry M1 shapes that the routed wires never saw, so the gaps get
-# plain fillers only.
+# plain fillers only, in each threshold flavor that the rows hold.
 set fillers {}
-foreach flavor {L R} {
+foreach flavor {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 filler_placement $fillers

@@ -110,7 +110,10 @@ foreach row [$block getRows] {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
     set tap_box [$inst getBBox]
-    if {[$tap_box yMin] != $y} continue
+    # Only this row segment's taps: at the top of the SRAM row other
+    # segments share its y (taken with it, 101 cells of the register
+    # channels lay over 30 um from a tap in sign-off's early check)
+    if {[$tap_box yMin] != $y || [$tap_box xMin] < [$box xMin] || [$tap_box xMax] > [$box xMax]} continue
     set inside 0
     foreach piece $pieces {
       lassign $piece low high

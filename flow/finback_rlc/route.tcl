@@ -19,9 +19,11 @@ set_propagated_clock [all_clocks]
 
 # Fillers and decaps go in ahead of detailed routing, because decaps added
 # after it can break spacing to the wires. Each gap takes fillers of its
-# neighbors' threshold flavor.
+# neighbors' threshold flavor. The partition trunk's buffers and the
+# clock multiplexer's gate are SLVT, so SLVT fillers are listed too, or
+# filler placement stops with DPL-0050.
 set fillers {}
-foreach flavor {L R} {
+foreach flavor {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavor
   }
