@@ -68,19 +68,23 @@ Pins                                Edge    Centre x (um)                       
 ``scan_in``, ``scan_out`` [63:0]    south   18.588 to 72.828, plus 75.168 N       8 x 16
 ``scan_mode``, ``scan_clk``,        south   308.268, 308.748, 309.228             3
 ``scan_en``
-``cmd_data``, ``cmd_valid``,        north   257.004 to 266.364                    66
+``cmd_data``, ``cmd_valid``,        north   219.228 to 228.588                    66
 ``cmd_ready``
-``core_rst_n``, ``core_clk``        north   266.508, 266.652                      2
-``llr_*``                           north   270.780 to 346.524                    527
-``req_ready``, ``req_valid``,       north   350.652 to 360.012                    66
+``core_rst_n``                      north   228.732                               1
+``llr_*``                           north   232.860 to 384.732                    527
+``core_clk``                        north   323.100, among the ``llr_*`` pins     1
+``req_ready``, ``req_valid``,       north   388.620 to 397.980                    66
 ``req_data``
 ``scan_in``, ``scan_out`` [71:64]   north   38.604 to 579.036, a pair per eighth  16
                                             of the die width
 ==================================  ======  ====================================  =========
 
 The south pins of a channel lie under its partition, 0.096 um apart at
-least. The north pins stand 0.144 um apart, with the LLR port centred on
-the die.
+least. The north pins stand 0.144 um apart, except the LLR port's, which
+stand 0.288 um apart, centred on the die with ``llr_tdata[255:0]`` to the
+west of its controls and ``llr_tdata[511:256]`` to the east. ``core_clk``
+stands above the root of the partitions' clock trunk, with the LLR pins
+beside it one pitch further away (run T16).
 
 4. Layers
 =========

@@ -666,7 +666,10 @@ groups are delayed to their offsets from it. The first round gives each
 other branch one buffer, which unloads the multiplexer and moves the
 reference earlier, and the later rounds count from the reference as it
 then stands (run T14). The partition tree's last taps drive four
-partition pins each. The
+partition pins each. The ``core_clk`` port stands on the north edge above
+the partition tree's root, and the multiplexer's output gate and the
+partition branch's feed, root and taps are SLVT, the only SLVT cells of
+the top (run T16). The
 placement estimate cannot see the wide trunks (it put the partition pins
 110 ps late), so the schedule is set again on the global routes in a stage
 of its own.
@@ -678,14 +681,20 @@ after its pin at SS, within the 250 ps share. At the global route of run T11
 of 228.3 ps from its slow view). These are global-route estimates, and the
 top has not yet been routed to the end on this RTL.
 
-========================  =====================  =====================  =====================
-Sink group                Run T9, global route   Run T11, global route  Run T14, global route
-========================  =====================  =====================  =====================
-Partition flops           555.1 to 557.2 ps      522.0 to 523.2 ps      497.7 to 506.7 ps
-SRAM clock pins           542.1 to 589.0 ps      486.4 to 490.1 ps      457.8 to 474.7 ps
-Read registers            583.8 to 605.0 ps      495.6 to 514.7 ps      505.6 to 522.5 ps
-Other top registers       564.2 to 624.0 ps      501.5 to 545.5 ps      484.3 to 519.4 ps
-========================  =====================  =====================  =====================
+========================  =====================  =====================  =====================  =====================
+Sink group                Run T9, global route   Run T11, global route  Run T14, global route  Run T16, global route
+========================  =====================  =====================  =====================  =====================
+Partition flops           555.1 to 557.2 ps      522.0 to 523.2 ps      497.7 to 506.7 ps      452.9 to 462.8 ps
+SRAM clock pins           542.1 to 589.0 ps      486.4 to 490.1 ps      457.8 to 474.7 ps      393.3 to 412.1 ps
+Read registers            583.8 to 605.0 ps      495.6 to 514.7 ps      505.6 to 522.5 ps      469.8 to 491.0 ps
+Other top registers       564.2 to 624.0 ps      501.5 to 545.5 ps      484.3 to 519.4 ps      437.0 to 477.9 ps
+========================  =====================  =====================  =====================  =====================
+
+In run T16 the partition pins are reached 224.6 to 234.5 ps after the
+port, within the 270 ps, and the latest register at 491.0 ps; the SRAM
+clock pins come 49.5 ps before the partition flops on average, as
+planned, but the read registers came 11 ps after their target, so the
+skew over the groups is 97.7 ps, against 100 ps allowed flat.
 
 In run T14 the skew over the groups is 64.7 ps and the latest register
 522.5 ps, and the partition pins are reached 269.4 to 278.4 ps after the
@@ -727,9 +736,10 @@ LLR ready          input 400 ps            462 ps to the eleven ready copies
 
 The input delay of ``llr_tready`` is the 400 ps of the LLR stream, as the
 functional interface constraints set it. The pin stands on the north edge
-about 38 um west of the die's centre, and the farthest of the eleven ready
+about 2 um west of the die's centre, among the LLR port's controls in the
+middle of the port (run T16), and the farthest of the eleven ready
 copies that it reaches in the same cycle (section 6.3) is link 7's, about
-360 um away. Of the 462 ps, the OR gate of ``ready_next`` and the copy's
+300 um away. Of the 462 ps, the OR gate of ``ready_next`` and the copy's
 setup take about 50 ps, and a copy's clock can arrive up to the 100 ps skew
 target before the mean. That leaves a route budget of 310 ps to the
 farthest copy. The top's buffered wires took about 300 ps for 400 um at SS

@@ -87,6 +87,16 @@ C18     both         ``06cff34``  placement  --           --        --          
 T14     finback_rlc  ``06cff34``  route      --           --        --           --      2,634        after 17 of 24 iterations (439 after 16), running
 T15     finback_rlc  ``5d7e972``  placement  -25.9        -1.13     -25.3        --      --           gap mouths cut after placement, branch t15
 T15     finback_rlc  ``5d7e972``  global rt  +8.2         0         +5.4 (ff)    --      --           skew 72.5 ps, 31,008 cells, no route yet
+W8      rlc_channel  ``bf433ec``  sign-off   +22.3        0         +4.2 (sh)    --      0 (deck)     rebuilt on a new machine, PASS, 28 passed
+T16     finback_rlc  ``e30b485``  placement  -63.2        -2.32     -25.3        --      --           port over the trunk, 27,894 cells, taps cut
+T16     finback_rlc  ``e30b485``  global rt  +9.4         0         +7.0 (ff)    0       --           skew 91.6 ps, not routed (taps)
+C19     both         ``e30b485``  placement  --           --        --           --      --           11 of 12 passed, early_top failed taps
+T16     finback_rlc  ``e0bdfdc``  placement  -63.2        -2.38     -25.3        --      --           taps kept, 27,894 cells
+T16     finback_rlc  ``e0bdfdc``  tree       -97.6        -9.28     +5.9 (ff)    --      --           placement estimates, partition pins 368.4 ps
+T16     finback_rlc  ``e0bdfdc``  schedule   --           --        --           0       --           skew 113.4 ps before, 92.8 ps after
+T16     finback_rlc  ``e0bdfdc``  global rt  +8.9         0         +7.1 (ff)    0       --           skew 97.7 ps, pins 234.5 ps, 30,389 cells
+C20     both         ``e0bdfdc``  placement  --           --        --           --      --           12 of 12 passed, beside the route
+T16     finback_rlc  ``e0bdfdc``  route      --           --        --           --      14,069       after 5 of 24 iterations, running
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -118,4 +128,6 @@ column gaps in ``top_route_t11.rst`` (X5, T10, X6, T11, X7, T10b), and the
 router settings and trunk vias in ``top_route_t13.rst`` (T10c, T12, T13),
 and the wide link boxes and the new schedule in ``top_route_t14.rst``
 (T14, C18), and the column-gap mouths kept free of cells in
-``top_route_t15.rst`` (T15). The ``(sh)`` mark is shift mode.
+``top_route_t15.rst`` (T15), and the partition rebuilt on a replaced
+machine with the top's clock port over the partition trunk in
+``top_route_t16.rst`` (W8, T16, C19, C20). The ``(sh)`` mark is shift mode.

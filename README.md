@@ -23,15 +23,38 @@ after its ECO (run E1, routing layers M1 to M6 from its GDS):
 ## Status
 
 The design is **not signed off**. The channel partition gives SIGNOFF PASS
-(whole run W7b, commit `a0d3ad5`, 27 checks) on the current RTL of both
+(whole run W7b, commit `a0d3ad5`, 27 checks, and again as run W8 on a
+replaced machine, commit `bf433ec`, 28 checks) on the current RTL of both
 levels. The top is the open level: its last whole sign-off run (T7b) is on
 a layout of the RTL before the LLR chain change, and no top of the current
 RTL has been routed to the end yet. Each figure names its run and commit;
 the records are in `runs/`.
 
 Where the top stands:
-- The top flow on this commit is run T14's (`runs/top_route_t14.rst`),
-  which builds on run T10c's (rowless column gaps, a leaf of its own for
+- The top flow on this commit is run T16's (`runs/top_route_t16.rst`):
+  run T14's flow with `core_clk` on the north edge above the partition
+  trunk's root, the multiplexer's output gate and the partition trunk in
+  SLVT, the LLR port at twice the pitch of the other north pins with its
+  controls in the middle, and the rows over each column-gap mouth cut
+  after global placement (trial T15's change, rebuilt).
+- Run T16's global route (estimates): setup +8.9 ps at SS with no
+  negative slack, hold +26.7, +14.3 and +7.1 ps at SS, TT and FF,
+  partition pins 224.6 to 234.5 ps from the port (270 ps allowed; run T14
+  269.4 to 278.4 ps), latest register 491.0 ps, core_clk skew 97.7 ps over
+  the groups (run T14 64.7 ps; the read registers came 11 ps after their
+  target), no overflow, 30,389 cells, 622 hold buffers (0.97%), 11 pins
+  over the 320 ps slew limit in links 5 and 6.
+- Run T16's detailed route (14 threads, 24-iteration limit): 14,069
+  violations after 5 iterations, twice run T14's 7,096, at about 22
+  minutes an iteration, so it was still running, without a routed
+  database, when this commit was made. The wider LLR port cleared the
+  arbiter (153 violations in the north band, run T14 2,258 at the
+  arbiter alone), but 12,761 lie in the link band, most of them at the
+  mouths of the gaps of partitions 2 to 5, just above the cut rows: the
+  cut moved the link cells that gather over each gap a few microns up and
+  packed them there, where the buses still turn. Spreading the link
+  cells sideways, away from the gaps, is the next step.
+- Run T14 (`runs/top_route_t14.rst`) built on run T10c's (rowless column gaps, a leaf of its own for
   the registers below the SRAM row, trunk buffers held before the local
   trees, the trunk rule at double width on M6 and M7 only, resistance-aware
   global routing of the worst 5% of nets in the schedule and the global
@@ -113,11 +136,12 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   RTL, was SIGNOFF OPEN with gatesim, routing, ir, drc, lvs, slack,
   clocks and electrical open);
 - the top's routed timing, hold and electrical figures, which exist only
-  at the global route (run T14); there 7 pins in links 5 and 6 exceed the
-  320 ps slew limit at SS (up to 375 ps), left to the ECO's design repair;
-- the top's clock: partition pins 269.4 to 278.4 ps from the port against
-  270 ps at run T14's global route (run T10c 294 ps, through a schedule
-  delay buffer that run T14 no longer adds), and no routed figures;
+  at the global route (run T16); there 11 pins in links 5 and 6 exceed the
+  320 ps slew limit at SS (up to 386 ps), left to the ECO's design repair;
+- the top's clock: no routed figures; at run T16's global route the
+  partition pins are reached within the 270 ps (224.6 to 234.5 ps), but
+  the skew over the groups, 97.7 ps, leaves 2.3 ps of the 100 ps flat
+  target;
 - IR drop on the M8/M9 grid at 12.6 um: not yet run by the sign-off
   command on a routed top;
 - the top's lvs wells item, open with a `tool:` reason: it reports the
@@ -125,8 +149,8 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   hardened block; `make partition-wells` stands in and finds a tap in each
   (run X3); run again with sign-off 1.6d on run T7's GDS this session,
   with the same 1,376;
-- size: 245,544 standard cells as placed (8 x 26,815 of the partition of
-  run W7b and 31,024 at run T14's global route, before the ECO) against
+- size: 244,909 standard cells as placed (8 x 26,815 of the partition of
+  run W8 and 30,389 at run T16's global route, before the ECO) against
   about 217,000; the specification (section 13.1) corrects the planned
   size to about 245,000, and the requirements' figure is missed.
 
@@ -142,8 +166,8 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Top sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 21 passed, 8 open on the RTL before the LLR chain change | T7b, `2ab92ad` |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +22.3 ps SS func (+47.7 ps on the layout under run T7) | W6b, `612d046`; W5 |
 | Hold, partition (sign-off) | >= 0 | func +6.3 ps, shift +4.2 ps (FF); +7.4 and +2.8 ps under run T7 | W6b, `612d046`; W5 |
-| core_clk setup, top | WNS >= 0 | +12.1 ps SS func at the global route (estimate, not routed); -128.9 ps routed on the RTL before the LLR chain change | T14, `06cff34`; T7b, `2ab92ad` |
-| Hold, top | >= 0 | func +24.0 / +12.2 / +5.8 ps (SS / TT / FF) at the global route (estimate); routed: func -105.3 ps (SS), shift -160.4 ps (SS), not repaired, on the old RTL | T14, `06cff34`; T7b, `2ab92ad` |
+| core_clk setup, top | WNS >= 0 | +8.9 ps SS func at the global route (estimate, not routed); -128.9 ps routed on the RTL before the LLR chain change | T16, `e0bdfdc`; T7b, `2ab92ad` |
+| Hold, top | >= 0 | func +26.7 / +14.3 / +7.1 ps (SS / TT / FF) at the global route (estimate); routed: func -105.3 ps (SS), shift -160.4 ps (SS), not repaired, on the old RTL | T16, `e0bdfdc`; T7b, `2ab92ad` |
 | Flat setup / hold, both levels | >= 0 | -182.5 ps / -109.7 ps func, -204.0 ps hold shift (routed top, no ECO) | T7, `eb7514b` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
 | Partition outline | 1.5:1, die area 5,940 to 6,070 um2 | 63.18 x 95.04 um (1.504), 6,004.63 um2 | P1, `25901f4`; W6b, `612d046` |
@@ -155,15 +179,15 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Channels between partitions and macros | <= 12 um | 12.000 um widest | T4, `81f95f4` |
 | Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk; shift simulation of the routed netlist passes | W4, `6890449` |
 | Scan chains, top | 8, <= 800 flops | 6,030 flops in 8 chains (753 to 754 a chain, placed); shift simulation of both routed netlists passed on run T7's 8 x 683-684 | T9, `dc54055`; T7, `eb7514b` |
-| SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.8% | T7, `eb7514b` |
+| SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.8% (run T16's top adds 5 SLVT cells, the clock multiplexer's gate and the partition trunk; the share is not counted again yet) | T7, `eb7514b` |
 | Partition cells at first synthesis | about 25,000 | 23,649 (depth 3) | S1, `cd2371a` |
 | Top cells at first synthesis | about 17,000 | 18,670 | S1, `cd2371a` |
-| Instances as placed, both levels | about 217,000 | 245,544 (8 x 26,815 of W7b, 31,024 of T14 at its global route); missed | T14, `06cff34` |
+| Instances as placed, both levels | about 217,000 | 244,909 (8 x 26,815 of W8, 30,389 of T16 at its global route); missed | T16, `e0bdfdc` |
 | Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 95% | M2, `3a37906` |
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 17 of 20 | M2, `1d9302e` |
 | Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
-| core_clk skew / insertion, flat | 100 ps / 600 ps | over the groups at the global route 64.7 ps / 522.5 ps (T14, estimate); flat on a routed top 197.9 ps / 804.3 ps (T7, missed) | T14, `06cff34`; T7, `eb7514b` |
-| core_clk to the partition pins | 270 ps | 269.4 to 278.4 ps at the global route (missed, estimate); 459.3 ps flat on the routed top of run T7 | T14, `06cff34`; T7, `eb7514b` |
+| core_clk skew / insertion, flat | 100 ps / 600 ps | over the groups at the global route 97.7 ps / 491.0 ps (T16, estimate); flat on a routed top 197.9 ps / 804.3 ps (T7, missed) | T16, `e0bdfdc`; T7, `eb7514b` |
+| core_clk to the partition pins | 270 ps | 224.6 to 234.5 ps at the global route (estimate, not routed); 459.3 ps flat on the routed top of run T7 | T16, `e0bdfdc`; T7, `eb7514b` |
 | core_clk insertion inside the partition | 250 ps | 230.8 ps from its pin, flat | T7, `eb7514b` |
 | ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.0 ps flat | T7, `eb7514b` |
 | Hold buffers | < 10% of cell area | partition 4.40%, top 1.53%, total 4.00% (top hold not repaired) | T7, `eb7514b` |
