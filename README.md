@@ -123,7 +123,7 @@ Closed:
   PASS in both modes at SS, TT and FF (run W7b; its thinnest margin is
   shift hold at FF, +4.2 ps), insertion 216 ps from its pin, static drop
   0.37% (0.5% allowed);
-- CI: 12 of 12 on `06cff34` (run C18);
+- CI: 12 of 12 on `e0bdfdc` (run C20), the last commit that changes the flow;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
