@@ -96,7 +96,7 @@ T16     finback_rlc  ``e0bdfdc``  tree       -97.6        -9.28     +5.9 (ff)   
 T16     finback_rlc  ``e0bdfdc``  schedule   --           --        --           0       --           skew 113.4 ps before, 92.8 ps after
 T16     finback_rlc  ``e0bdfdc``  global rt  +8.9         0         +7.1 (ff)    0       --           skew 97.7 ps, pins 234.5 ps, 30,389 cells
 C20     both         ``e0bdfdc``  placement  --           --        --           --      --           12 of 12 passed, beside the route
-T16     finback_rlc  ``e0bdfdc``  route      --           --        --           --      14,069       after 5 of 24 iterations, running
+T16     finback_rlc  ``e0bdfdc``  route      --           --        --           --      14,069       after 5 of 24 iterations, stopped
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

@@ -153,6 +153,34 @@ bottom rows free.
 
 At this rate (about 22 minutes an iteration and twice run T14's
 violations) the 24 iterations would end after the session, so the run
-had no routed database when this record was written. It was left
-running; no ECO, extraction, GDS or whole sign-off of the top was run in
-this session.
+had no routed database when this record was written. It was stopped in
+iteration 6 at 05:56, to free the cores for the placement probe below;
+no ECO, extraction, GDS or whole sign-off of the top was run in this
+session.
+
+6. Placement probe: the cut over the band's full height
+=======================================================
+
+A placement probe (4 threads, outside make, on commit ``464316a`` with
+``place.tcl`` changed in a scratch checkout; not committed) cut the rows
+over the mouths of gaps 0, 2, 3, 4 and 5 over the link band's full
+height (16.2 um), and kept the 12-row cut at gaps 1 and 6, whose boxes
+hold a register stage (419 um2 of cells each). It cut 71 rows and 185
+taps and placed with setup -57.8 ps (TNS -2.39 ns). Cell density in
+10 um by 5 um bins (the band's rows, y 190 to 205 um):
+
+==============  ===========================  ===========================
+Gap mouth       Run T16 (12-row cut)         Probe (full-height cut)
+==============  ===========================  ===========================
+2 (x 223-247)   53 to 57% at x 220 to 230    63% at x 210 to 220
+3 (x 297-321)   43 to 47% at x 300 to 310    45 to 46% at x 290 to 300
+4 (x 371-395)   42 to 52% at x 370 to 380    50 to 63% at x 360 to 370
+5 (x 445-469)   46 to 47% at x 450 to 460    41 to 50% at x 430 to 440
+==============  ===========================  ===========================
+
+The legalizer only shoves the link cells to the nearest rows beside the
+cut, where they stand as densely as before, about 6 um from the gap. A
+cut after global placement therefore does not spread them; the placer
+itself has to see the room (a cut or density limit that global
+placement honours without diverging, or a lower target density in the
+band), which is the next thing to try. The probe was not routed.

@@ -46,8 +46,10 @@ Where the top stands:
   over the 320 ps slew limit in links 5 and 6.
 - Run T16's detailed route (14 threads, 24-iteration limit): 14,069
   violations after 5 iterations, twice run T14's 7,096, at about 22
-  minutes an iteration, so it was still running, without a routed
-  database, when this commit was made. The wider LLR port cleared the
+  minutes an iteration; it was stopped in iteration 6, without a routed
+  database. A placement probe that cut the rows over the gaps across the
+  band's full height only shoved the link cells beside the cut, as dense
+  as before. The wider LLR port cleared the
   arbiter (153 violations in the north band, run T14 2,258 at the
   arbiter alone), but 12,761 lie in the link band, most of them at the
   mouths of the gaps of partitions 2 to 5, just above the cut rows: the
