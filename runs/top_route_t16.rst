@@ -175,7 +175,7 @@ Gap mouth       Run T16 (12-row cut)         Probe (full-height cut)
 2 (x 223-247)   53 to 57% at x 220 to 230    63% at x 210 to 220
 3 (x 297-321)   43 to 47% at x 300 to 310    45 to 46% at x 290 to 300
 4 (x 371-395)   42 to 52% at x 370 to 380    50 to 63% at x 360 to 370
-5 (x 445-469)   46 to 47% at x 450 to 460    41 to 50% at x 430 to 440
+5 (x 445-469)   46 to 47% at x 450 to 460    41 to 50% at x 430 to 450
 ==============  ===========================  ===========================
 
 The legalizer only shoves the link cells to the nearest rows beside the
