@@ -43,118 +43,23 @@ foreach group [$block getGroups] {
 }
 puts "Nets with a pin in a fence: [dict size $fenced]"
 
-global_placement -timing_driven -density 0.60
+# Routability-driven: the partitions' LLR buses come up the column gaps
+# and end on the link cells at each gap's mouth, with the chain's upstream
+# and downstream bits on the same cells. Placed for wire length alone, the
+# boxes without a register stage (about 10% full) gathered their cells
+# right over the gap: 500 to 740 signal pins in a 5 um by 5 um bin there
+# (run T16, whose 12-row cut over each mouth packed them just above it),
+# and 12,761 of run T16's 14,069 detailed-route violations after 5
+# iterations lay in those bins. With the placer's congestion estimate the
+# mouths fall below 450 pins a bin (placement probe, 483 at most, in the
+# register-stage boxes). Per-cell padding is not seen by global placement
+# and crashed the legalizer in the fences; a partial blockage over the
+# boxes made global placement diverge (GPL-0304).
+global_placement -timing_driven -routability_driven -density 0.60
 
 dict for {name net} $fenced {
   $net setDoNotTouch 0
 }
-
-# ============================================================================
-# Column-gap mouths
-# ============================================================================
-
-# After 5 iterations of run T14's detailed route about 4,000 of its 7,096
-# violations lay at y 187 to 194 um, where the partitions' LLR buses come
-# up the column gaps and turn into the link boxes, beside link cells that
-# the placer gathers right above each gap at 30 to 70% density. The rows
-# over each gap's mouth, 12 rows deep and 6 um wider than the gap on each
-# side, are cut after global placement, so the legalizer moves those cells
-# aside and the buses fan out over empty rows. Cut in the floorplan, or
-# with the LLR arbiter and command decoder left unfenced, global placement
-# diverged (GPL-0305, trial T15).
-set mouth_rows  12
-set mouth_side  6.0
-set macro_top   [[[$block findInst u_gb_sram0/u_macro] getBBox] yMax]
-set mouth_top   [expr {$macro_top + [ord::microns_to_dbu [expr {$mouth_rows * 0.27 + 0.54}]]}]
-set mouths {}
-for {set channel 0} {$channel < 7} {incr channel} {
-  set west [[$block findInst u_mb_sram$channel/u_macro] getBBox]
-  set east [[$block findInst u_gb_sram[expr {$channel + 1}]/u_macro] getBBox]
-  lappend mouths [list [expr {[$west xMax] - [ord::microns_to_dbu $mouth_side]}] \
-                       [expr {[$east xMin] + [ord::microns_to_dbu $mouth_side]}]]
-}
-set cut_rows 0
-set cut_taps 0
-set added_taps 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $macro_top || [$box yMax] > $mouth_top} continue
-  set site   [$row getSite]
-  set width  [$site getWidth]
-  set name   [$row getName]
-  set orient [$row getOrient]
-  set y      [$box yMin]
-  set pieces [list [list [$box xMin] [$box xMax]]]
-  foreach mouth $mouths {
-    lassign $mouth cut_min cut_max
-    set kept {}
-    foreach piece $pieces {
-      lassign $piece low high
-      if {$cut_max <= $low || $cut_min >= $high} {
-        lappend kept $piece
-        continue
-      }
-      # Piece ends stay on the row's site grid
-      set west_end [expr {[$box xMin] + (($cut_min - [$box xMin]) / $width) * $width}]
-      set east_end [expr {[$box xMin] + (($cut_max - [$box xMin] + $width - 1) / $width) * $width}]
-      if {$west_end - $low >= $width} {
-        lappend kept [list $low $west_end]
-      }
-      if {$high - $east_end >= $width} {
-        lappend kept [list $east_end $high]
-      }
-    }
-    set pieces $kept
-  }
-  if {[llength $pieces] == 1} continue
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
-    set tap_box [$inst getBBox]
-    # Only this row segment's taps: at the top of the SRAM row other
-    # segments share its y (taken with it, 101 cells of the register
-    # channels lay over 30 um from a tap in sign-off's early check)
-    if {[$tap_box yMin] != $y || [$tap_box xMin] < [$box xMin] || [$tap_box xMax] > [$box xMax]} continue
-    set inside 0
-    foreach piece $pieces {
-      lassign $piece low high
-      if {[$tap_box xMin] >= $low && [$tap_box xMax] <= $high} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      odb::dbInst_destroy $inst
-      incr cut_taps
-    }
-  }
-  odb::dbRow_destroy $row
-  set index 0
-  foreach piece $pieces {
-    lassign $piece low high
-    odb::dbRow_create $block ${name}_mouth$index $site $low $y $orient HORIZONTAL \
-      [expr {($high - $low) / $width}] $width
-    incr index
-    # A piece left without a tap gets one at its west end, as in the
-    # floorplan, because the well rule applies to every row.
-    set tapped 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
-      set tap_box [$inst getBBox]
-      if {[$tap_box yMin] == $y && [$tap_box xMin] >= $low && [$tap_box xMax] <= $high} {
-        set tapped 1
-        break
-      }
-    }
-    if {!$tapped} {
-      set tap [odb::dbInst_create $block [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] mouth_tap_$added_taps]
-      $tap setOrient $orient
-      $tap setLocation $low $y
-      $tap setPlacementStatus FIRM
-      incr added_taps
-    }
-  }
-  incr cut_rows
-}
-puts "Column-gap mouths: $cut_rows rows cut, $cut_taps tap cells removed, $added_taps added"
 
 # ============================================================================
 # Scan chains
