@@ -1,0 +1,132 @@
+=====================================================================
+Top run T17: routability-driven placement of the link cells
+=====================================================================
+
+Run T17 is run T16's flow with one change in the placement stage. It ran
+through ``make route-top`` on commit ``0cc2681`` (8 threads for the
+stages, 14 for the detailed route), from run T16's power grid database
+(the floorplan and grid stages' inputs were unchanged), on the partition
+views of run W8. Figures up to the global route are from the stages' own
+reports and are estimates on placement or global-route parasitics.
+
+1. Cause, from run T16
+======================
+
+After 5 iterations of run T16's detailed route, 12,761 of its 14,069
+violations lay in the link band at the mouths of the column gaps of
+partitions 2 to 5, in the link boxes without a register stage. A probe
+of run T16's placement (a script outside the repository that counts the
+connected signal pins of the standard cells in 5 um by 5 um bins of the
+link band) found 500 to 744 pins a bin right over those gaps (744 at
+x 450 to 455 um, 718 at x 375 to 380 um, 696 at x 225 to 230 um, 684 at
+x 300 to 305 um), the same bins where the router left its violations.
+Each of these boxes holds about 100 um2 of cells (10.6% of its 940 um2),
+mostly one AND-OR cell a chain bit with three long nets: the partition's
+LLR bit up the gap, the upstream chain bit and the downstream one. Placed
+for wire length, the cells gather where the partition's bits come up,
+and the 12-row cut over the mouths only pushed them a few microns higher.
+
+2. Placement probes
+===================
+
+Four probes of the placement stage (4 threads, outside make, on run
+T16's power grid database, commit ``3ae79be`` with ``place.tcl`` changed
+in a scratch copy; not committed) dropped the mouth cut and tried to
+spread the link cells:
+
+==============================  ===============================================================
+Probe                           Result
+==============================  ===============================================================
+No cut (reference)              setup -63.2 ps (TNS -2.38 ns); up to 669 pins a bin, 502 to 511
+                                over the gaps of partitions 2, 4 and 5
+Padding of 6 sites on the       global placement did not see it (the boxes' movable area was
+cells of links 0, 2 to 5, 7     unchanged in its log), and the legalizer crashed on the padded
+(set_placement_padding)         fence members (segmentation fault in ``placeGroups``)
+Partial blockage at 30% over    global placement diverged at its first iteration (GPL-0304),
+the same six boxes              as full blockages did in earlier trials
+Routability-driven global       setup -69.2 ps (TNS -1.34 ns); at most 483 pins a bin, in the
+placement                       register-stage box of link 1; no gap mouth among the 15
+                                densest bins
+==============================  ===============================================================
+
+The densest 10 um by 5 um bin of the link band over each mouth (cell
+area over bin area, the probe script of run T16, bins whose centre lies
+within 6 um of the gap) fell from 71, 50, 51 and 44% (gaps of partitions
+2, 3, 4 and 5, no cut) to 41, 38, 42 and 27% with the routability-driven
+placer, which inflates the cells where its congestion estimate is high.
+The flow now places with ``-routability_driven`` and without the cut.
+
+3. Placement, tree, schedule and global route
+=============================================
+
+The placement stage repeated the probe exactly: setup -69.2 ps (TNS
+-1.34 ns), hold -25.3 ps before the tree, 27,776 standard cells. CI run
+C21 (``.ci/run`` from a clean clone, empty HOME) passed 12 of 12 on
+``0cc2681``, beside the tree and schedule stages.
+
+=========================  ==================  ==================  ==================  ==================
+core_clk at SS             Tree stage          Schedule, before    Schedule, after     Global route stage
+                           (placement est.)    (global routes)     (global routes)     (global routes)
+=========================  ==================  ==================  ==================  ==================
+Partition flops            590.5 to 630.7 ps   469.8 to 478.6 ps   453.0 to 461.8 ps   451.6 to 462.4 ps
+SRAM clock pins            555.1 to 566.6 ps   364.3 to 379.9 ps   390.1 to 405.7 ps   391.0 to 406.7 ps
+Read registers             605.0 to 636.1 ps   400.7 to 434.9 ps   463.6 to 497.7 ps   469.4 to 502.2 ps
+Other registers            604.2 to 634.8 ps   385.1 to 418.2 ps   447.7 to 480.9 ps   452.0 to 485.8 ps
+Skew over the groups       81.0 ps             114.4 ps            107.6 ps            111.2 ps
+Port to partition pins     362.1 to 402.4 ps   241.5 to 250.3 ps   224.7 to 233.5 ps   223.3 to 234.1 ps
+=========================  ==================  ==================  ==================  ==================
+
+The tree stage read setup -80.6 ps (TNS -9.58 ns) on placement estimates.
+The global route stage again needed 11 extra iterations of the router to
+remove overflow, and ended with no overflow, setup +6.7 ps at SS with no
+negative slack, hold +24.3, +13.8 and +6.9 ps at SS, TT and FF, 30,340
+standard cells and 635 hold buffers (1.00% of cell area).
+
+The skew over the groups, 111.2 ps, is over the 100 ps that the
+specification allows flat. The schedule aims each group's mean at its
+offset (SRAM pins 50 ps before the partition flops, read registers 10 ps
+after), so each group's own spread comes on top of the 60 ps between the
+offsets. A probe on the global route database (placement estimates, a
+script outside the repository) splits the read registers' spread: the
+merged-buffer registers of every column about 13 ps after the
+group-buffer registers, and column 7's group-buffer registers about 27 ps
+after those of the other columns (the column furthest from the clock
+port). The schedule's targets should bound the groups' extremes, and
+column 7's read branch needs its own balance; neither was changed in
+this run.
+
+4. Detailed route
+=================
+
+The detailed route started at 07:38 with 14 threads and the 24-iteration
+limit and ended with no violation after iteration 21, in 2 hours 19
+minutes, writing ``6_route.odb`` at 09:59: the first top of the current
+RTL routed to the end. The router found no antenna violation (the kit
+has no antenna rules, so this only records that nothing was found), and
+the supply check left no supply pin unconnected.
+
+=========  ==============  ==============  ==============
+Iteration  Run T14         Run T16         Run T17
+=========  ==============  ==============  ==============
+0          38,218          42,994          27,763
+1          16,976          23,061          8,051
+2          16,709          23,839          7,724
+3          9,131           16,662          2,101
+4          7,728           14,998          1,567
+5          7,096           14,069          1,237
+6 to 9     --              stopped         1,098 / 986 / 938 / 898
+10 to 14   --              --              341 / 25 / 19 / 19 / 5
+15 to 21   --              --              5 / 2 / 2 / 2 / 2 / 2 / 0
+=========  ==============  ==============  ==============
+
+Iterations 0 to 5 took 15, 19, 9, 14, 11 and 10 minutes (run T16: 21 to
+25 each). After iteration 5 the router's report (25 um by 10 um bins,
+run T16's probe script) put 270 of the 1,237 violations in the link band
+(run T16: 12,761), 158 in the north band (the densest bin, 198, at
+x 275 to 300 um, y 200 to 210 um, spans the boundary of the two bands
+under the LLR and request ports) and 809 below the band, at the partitions' upper edge (y 90 to 110 um)
+and beside the SRAM tops, on the partitions' LLR buses
+(``channel_tdata``).
+
+Wire per layer (router's report, um): M1 81,220, M2 229,528, M3 107,793,
+M4 52,397, M5 37,120, M6 16,003, M7 0.
