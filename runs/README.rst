@@ -97,6 +97,12 @@ T16     finback_rlc  ``e0bdfdc``  schedule   --           --        --          
 T16     finback_rlc  ``e0bdfdc``  global rt  +8.9         0         +7.1 (ff)    0       --           skew 97.7 ps, pins 234.5 ps, 30,389 cells
 C20     both         ``e0bdfdc``  placement  --           --        --           --      --           12 of 12 passed, beside the route
 T16     finback_rlc  ``e0bdfdc``  route      --           --        --           --      14,069       after 5 of 24 iterations, stopped
+T17     finback_rlc  ``0cc2681``  placement  -69.2        -1.34     -25.3        --      --           routability-driven, 27,776 cells
+C21     both         ``0cc2681``  placement  --           --        --           --      --           12 of 12 passed, beside the tree stage
+T17     finback_rlc  ``0cc2681``  tree       -80.6        -9.58     +5.9 (ff)    --      --           placement estimates, partition pins 402.4 ps
+T17     finback_rlc  ``0cc2681``  schedule   --           --        --           0       --           skew 114.4 ps before, 107.6 ps after
+T17     finback_rlc  ``0cc2681``  global rt  +6.7         0         +6.9 (ff)    0       --           skew 111.2 ps, pins 234.1 ps, 30,340 cells
+T17     finback_rlc  ``0cc2681``  route      -30.7        --        +4.2 (ff)    --      0            21 iterations; 1,340 slew misses, skew 116.3 ps
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -130,4 +136,6 @@ and the wide link boxes and the new schedule in ``top_route_t14.rst``
 (T14, C18), and the column-gap mouths kept free of cells in
 ``top_route_t15.rst`` (T15), and the partition rebuilt on a replaced
 machine with the top's clock port over the partition trunk in
-``top_route_t16.rst`` (W8, T16, C19, C20). The ``(sh)`` mark is shift mode.
+``top_route_t16.rst`` (W8, T16, C19, C20), and the routability-driven
+placement that routed the top to the end in ``top_route_t17.rst`` (T17,
+C21). The ``(sh)`` mark is shift mode.

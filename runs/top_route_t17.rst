@@ -130,3 +130,45 @@ and beside the SRAM tops, on the partitions' LLR buses
 
 Wire per layer (router's report, um): M1 81,220, M2 229,528, M3 107,793,
 M4 52,397, M5 37,120, M6 16,003, M7 0.
+
+5. Routed, before the ECO
+=========================
+
+The functional ECO (``make eco-top``, 14 threads, from 10:00) extracts
+the routed database and reported before its repairs: setup -30.7 ps at
+SS and hold +4.2 ps at FF; the grant registers needed no clock delay
+(setup into them +43.4 ps).
+
+A probe (a script outside the repository, one thread) extracted the same
+routed database with the flow's rules and read, at SS:
+
+=========================  ==================
+core_clk at SS             Routed, before ECO
+=========================  ==================
+Partition flops            460.0 to 477.8 ps
+SRAM clock pins            398.4 to 413.8 ps
+Read registers             477.5 to 514.7 ps
+Other registers            456.3 to 493.5 ps
+Skew over the groups       116.3 ps
+Port to partition pins     231.6 to 249.5 ps
+=========================  ==================
+
+The partition pins stay within the specification's 270 ps; the skew over
+the groups does not meet the 100 ps allowed flat. Setup slack into the
+read registers was +609.4 ps (SS) and out of them +121.5 ps; hold into
+them +78.6 ps and out of them +6.0 ps (FF). One delay buffer fewer on the
+read branch (about 20 ps each, four in place) would take the read group's
+latest to about 495 ps and the skew over the groups to about 96 ps,
+bounded then by the other registers (493.5 ps) against the SRAM pins
+(398.4 ps), at the cost of about 20 ps of hold out of the read registers,
+which the ECO's hold repair would have to take. This was not done in
+this run: it is a change of the schedule, which should bound the groups'
+extremes instead of their means, and it would have started the ECO again.
+
+The same probe counted 1,340 pins over the 320 ps slew limit at SS (up
+to 520.1 ps at partition 7's ``cmd_data[50]``): 951 in the LLR links,
+228 in the request slices, 65 at partition pins and 96 elsewhere. The
+global route's estimate had 11. The ECO's design repair (10% slew and
+capacitance margin) found 2,084 nets over that margin and inserted 2,123
+buffers; with its setup and hold repair it added 2,276 cells and
+rerouted 7,424 nets.

@@ -31,82 +31,34 @@ RTL has been routed to the end yet. Each figure names its run and commit;
 the records are in `runs/`.
 
 Where the top stands:
-- The top flow on this commit is run T16's (`runs/top_route_t16.rst`):
-  run T14's flow with `core_clk` on the north edge above the partition
+- The top flow on this commit is run T17's (`runs/top_route_t17.rst`):
+  run T16's flow (`core_clk` on the north edge above the partition
   trunk's root, the multiplexer's output gate and the partition trunk in
-  SLVT, the LLR port at twice the pitch of the other north pins with its
-  controls in the middle, and the rows over each column-gap mouth cut
-  after global placement (trial T15's change, rebuilt).
-- Run T16's global route (estimates): setup +8.9 ps at SS with no
-  negative slack, hold +26.7, +14.3 and +7.1 ps at SS, TT and FF,
-  partition pins 224.6 to 234.5 ps from the port (270 ps allowed; run T14
-  269.4 to 278.4 ps), latest register 491.0 ps, core_clk skew 97.7 ps over
-  the groups (run T14 64.7 ps; the read registers came 11 ps after their
-  target), no overflow, 30,389 cells, 622 hold buffers (0.97%), 11 pins
-  over the 320 ps slew limit in links 5 and 6.
-- Run T16's detailed route (14 threads, 24-iteration limit): 14,069
-  violations after 5 iterations, twice run T14's 7,096, at about 22
-  minutes an iteration; it was stopped in iteration 6, without a routed
-  database. A placement probe that cut the rows over the gaps across the
-  band's full height only shoved the link cells beside the cut, as dense
-  as before. The wider LLR port cleared the
-  arbiter (153 violations in the north band, run T14 2,258 at the
-  arbiter alone), but 12,761 lie in the link band, most of them at the
-  mouths of the gaps of partitions 2 to 5, just above the cut rows: the
-  cut moved the link cells that gather over each gap a few microns up and
-  packed them there, where the buses still turn. Spreading the link
-  cells sideways, away from the gaps, is the next step.
-- Run T14 (`runs/top_route_t14.rst`) built on run T10c's (rowless column gaps, a leaf of its own for
-  the registers below the SRAM row, trunk buffers held before the local
-  trees, the trunk rule at double width on M6 and M7 only, resistance-aware
-  global routing of the worst 5% of nets in the schedule and the global
-  route stage). Run T14 widens every link box to the 58 um of the boxes
-  with a register stage, fences the LLR arbiter and the command decoder
-  into the north band, never delays the partition branch in the clock
-  schedule and counts the schedule's delay buffers after the multiplexer
-  is unloaded, and ends the partition trunk in taps of four pins.
-- Run T14's global route (estimates): setup +12.1 ps at SS with no
-  negative slack, hold +24.0, +12.2 and +5.8 ps at SS, TT and FF,
-  core_clk skew 64.7 ps over the groups, partition pins 269.4 to
-  278.4 ps from the port (270 ps allowed), no overflow, 31,024 cells and
-  765 hold buffers (1.19% of cell area), 7 pins over the 320 ps slew
-  limit (run T10c: -15.7 ps, +2.6 ps at FF, 71.9 ps, 294 ps, 103 pins).
-- Run T14's detailed route (14 threads, 24-iteration limit) had 7,096
-  violations after 5 iterations (run T10c 5,989), 4,942 after 9 (run
-  T10c 4,903), 439 after 16 (run T10c 693) and 2,634 after 17 (run
-  T10c 3,529). After iteration 5, about 4,000 lay where the
-  partitions' LLR buses turn out of the column gaps into the link boxes,
-  whose cells still gather beside each gap, and 2,258 at the lower edge
-  of the fenced LLR arbiter under the LLR port. It was still running when
-  this commit was made, so the top still has no routed database, ECO or
-  whole sign-off on the current RTL.
-- Trial T15 (branch `t15`, `runs/top_route_t15.rst`) cuts the rows over
-  each column-gap mouth after global placement, so that no link cell
-  stands where the partitions' buses turn; its global route (estimates)
-  reads setup +8.2 ps, hold +5.4 ps at FF, skew 72.5 ps and partition
-  pins 269.3 to 277.3 ps, and its detailed route has not been run. Left unfenced beside the wide link boxes, the LLR arbiter and
-  the command decoder made global placement diverge (GPL-0305) three
-  times.
-- Run T10c's detailed route (on the narrow link boxes) ended iteration
-  21 with 588 violations, almost all over link boxes 2 to 5 in the band
-  above the SRAM row, and was stopped by the end of its session in
-  iteration 22, without a routed database.
-- Two other settings were tried on the same tree. Holding the trunks
-  and the trees' upper levels to M6 and M7 by the clock layer range
-  stalled the global router for three hours (run T12, stopped). Plain
-  global routing with double-width trunk legs on M4 and M5 and vias
-  whose pads span the wide wire (run T13, branch `t12`) put the trunks
-  on M4 and M5 and unbalanced the groups: skew 142.7 ps, setup
-  -176.0 ps on the command bus into partitions 6 and 7, hold -44.0 ps at
-  FF, so its vias were not taken to detailed routing.
-- Earlier: run T9 (rows in the gaps, plain routing, double-width trunks
-  on M4 to M7) routed to 174 violations after 20 iterations, 153 of them
-  Rect Only at the trunks' vias on M4 and M5, with -107.1 ps of setup at
-  its global route; run T11 (resistance-aware, run T9's placement) was
-  stopped at 6,671 after 6 iterations (`runs/top_route_t11.rst`).
-- The routed ECO was tried on a global route database (trial X6) and
-  needed two legalization fixes (a 60 um reach, and resized cells
-  unlocked); both the functional and the shift stage then reached fill.
+  SLVT, the LLR port at twice the pitch of the other north pins), with
+  routability-driven global placement in place of the row cut over the
+  column-gap mouths. Placed for wire length, the link cells gathered
+  where the partitions' LLR buses come up the gaps (up to 744 signal pins
+  in a 5 um by 5 um bin in run T16, where 12,761 of its 14,069 route
+  violations after 5 iterations lay); with the placer's congestion
+  estimate no bin over a mouth is among the densest (483 at most).
+- Run T17's detailed route ended with **no violation** after 21
+  iterations in 2 hours 19 minutes (1,237 after 5 iterations; run T14
+  7,096, run T16 14,069): the first top of the current RTL routed to the
+  end.
+- Routed, before its ECO (the ECO's own report and a probe on the
+  extracted database): setup -30.7 ps at SS, hold +4.2 ps at FF, the
+  partition pins 231.6 to 249.5 ps from the port (270 ps allowed), skew
+  over the groups 116.3 ps (100 ps allowed flat: the read registers reach
+  514.7 ps and the SRAM pins start at 398.4 ps), and 1,340 pins over the
+  320 ps slew limit at SS (up to 520 ps; 11 at the global route's
+  estimate), mostly on the LLR links' and request slices' long nets. The
+  functional ECO's design repair added 2,123 buffers for them.
+- Run T17's global route (estimates): setup +6.7 ps at SS with no
+  negative slack, hold +24.3, +13.8 and +6.9 ps at SS, TT and FF, no
+  overflow, 30,340 cells, 635 hold buffers (1.00%).
+- Earlier runs (T7 to T16) are summarized in `runs/README.rst`; the last
+  whole sign-off of the top, run T7b, is on the RTL before the LLR chain
+  change (SIGNOFF OPEN, 8 items open).
 - The lvs wells item was run again with sign-off 1.6d on run T7's top
   GDS (the newest top GDS): it still reports the partitions' 1,376
   n-wells without a tap, so its `tool:` row stands.
@@ -125,25 +77,27 @@ Closed:
   PASS in both modes at SS, TT and FF (run W7b; its thinnest margin is
   shift hold at FF, +4.2 ps), insertion 216 ps from its pin, static drop
   0.37% (0.5% allowed);
-- CI: 12 of 12 on `e0bdfdc` (run C20), the last commit that changes the flow;
+- CI: 12 of 12 on `0cc2681` (run C21), the last commit that changes the flow;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
   mutant proofs, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
-- the top's detailed route to zero violations (run T14's is described
-  above); then its ECO, extraction and
-  whole sign-off on the current RTL (the last whole run, T7b on the old
-  RTL, was SIGNOFF OPEN with gatesim, routing, ir, drc, lvs, slack,
-  clocks and electrical open);
-- the top's routed timing, hold and electrical figures, which exist only
-  at the global route (run T16); there 11 pins in links 5 and 6 exceed the
-  320 ps slew limit at SS (up to 386 ps), left to the ECO's design repair;
-- the top's clock: no routed figures; at run T16's global route the
-  partition pins are reached within the 270 ps (224.6 to 234.5 ps), but
-  the skew over the groups, 97.7 ps, leaves 2.3 ps of the 100 ps flat
-  target;
+- the top's ECO, extraction, GDS and whole sign-off on the current RTL:
+  run T17 is routed, its ECO had not ended when this commit was made
+  (the last whole run, T7b on the old RTL, was SIGNOFF OPEN with gatesim,
+  routing, ir, drc, lvs, slack, clocks and electrical open);
+- the top's routed timing, hold and electrical figures after the ECO;
+  before it, run T17 read setup -30.7 ps and 1,340 slew misses at SS;
+- the top's clock: skew over the groups 116.3 ps on run T17's routes
+  (100 ps allowed flat). The schedule aims each group's mean at its
+  offset, so each group's own spread (read registers 37 ps: the
+  merged-buffer registers about 13 ps after the group-buffer ones, and
+  column 7's group-buffer registers about 27 ps after the other
+  columns') comes on top of the 60 ps between the SRAM and read offsets.
+  The read branch's four delay buffers step about 20 ps each; the
+  schedule has to bound the groups' extremes instead of their means;
 - IR drop on the M8/M9 grid at 12.6 um: not yet run by the sign-off
   command on a routed top;
 - the top's lvs wells item, open with a `tool:` reason: it reports the
@@ -151,8 +105,8 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   hardened block; `make partition-wells` stands in and finds a tap in each
   (run X3); run again with sign-off 1.6d on run T7's GDS this session,
   with the same 1,376;
-- size: 244,909 standard cells as placed (8 x 26,815 of the partition of
-  run W8 and 30,389 at run T16's global route, before the ECO) against
+- size: 244,860 standard cells as placed (8 x 26,815 of the partition of
+  run W8 and 30,340 at run T17's global route, before the ECO) against
   about 217,000; the specification (section 13.1) corrects the planned
   size to about 245,000, and the requirements' figure is missed.
 
@@ -168,7 +122,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Top sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 21 passed, 8 open on the RTL before the LLR chain change | T7b, `2ab92ad` |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +22.3 ps SS func (+47.7 ps on the layout under run T7) | W6b, `612d046`; W5 |
 | Hold, partition (sign-off) | >= 0 | func +6.3 ps, shift +4.2 ps (FF); +7.4 and +2.8 ps under run T7 | W6b, `612d046`; W5 |
-| core_clk setup, top | WNS >= 0 | +8.9 ps SS func at the global route (estimate, not routed); -128.9 ps routed on the RTL before the LLR chain change | T16, `e0bdfdc`; T7b, `2ab92ad` |
+| core_clk setup, top | WNS >= 0 | -30.7 ps SS func routed, before the ECO (+6.7 ps at the global route's estimate); -128.9 ps routed on the RTL before the LLR chain change | T17, `0cc2681`; T7b, `2ab92ad` |
 | Hold, top | >= 0 | func +26.7 / +14.3 / +7.1 ps (SS / TT / FF) at the global route (estimate); routed: func -105.3 ps (SS), shift -160.4 ps (SS), not repaired, on the old RTL | T16, `e0bdfdc`; T7b, `2ab92ad` |
 | Flat setup / hold, both levels | >= 0 | -182.5 ps / -109.7 ps func, -204.0 ps hold shift (routed top, no ECO) | T7, `eb7514b` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
@@ -177,19 +131,19 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Starting utilization | 57% | 56.9% (62.3% after routing and the ECO) | T2, W4 |
 | M6 tracks left to the top | at least a third | 82.6% free after routing | E1, `6890449` |
 | Partition layers | M1 to M6 | M6 highest, routed | W4, `6890449` |
-| Top layers | signals to M7, M8 and M9 power | routed on M2 to M7, 74 router violations left | T7, `43eae58` |
+| Top layers | signals to M7, M8 and M9 power | routed on M1 to M6 (no wire on M7), no router violation after 21 iterations | T17, `0cc2681` |
 | Channels between partitions and macros | <= 12 um | 12.000 um widest | T4, `81f95f4` |
 | Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk; shift simulation of the routed netlist passes | W4, `6890449` |
 | Scan chains, top | 8, <= 800 flops | 6,030 flops in 8 chains (753 to 754 a chain, placed); shift simulation of both routed netlists passed on run T7's 8 x 683-684 | T9, `dc54055`; T7, `eb7514b` |
 | SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.8% (run T16's top adds 5 SLVT cells, the clock multiplexer's gate and the partition trunk; the share is not counted again yet) | T7, `eb7514b` |
 | Partition cells at first synthesis | about 25,000 | 23,649 (depth 3) | S1, `cd2371a` |
 | Top cells at first synthesis | about 17,000 | 18,670 | S1, `cd2371a` |
-| Instances as placed, both levels | about 217,000 | 244,909 (8 x 26,815 of W8, 30,389 of T16 at its global route); missed | T16, `e0bdfdc` |
+| Instances as placed, both levels | about 217,000 | 244,860 (8 x 26,815 of W8, 30,340 of T17 at its global route); missed | T17, `0cc2681` |
 | Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 95% | M2, `3a37906` |
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 17 of 20 | M2, `1d9302e` |
 | Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
-| core_clk skew / insertion, flat | 100 ps / 600 ps | over the groups at the global route 97.7 ps / 491.0 ps (T16, estimate); flat on a routed top 197.9 ps / 804.3 ps (T7, missed) | T16, `e0bdfdc`; T7, `eb7514b` |
-| core_clk to the partition pins | 270 ps | 224.6 to 234.5 ps at the global route (estimate, not routed); 459.3 ps flat on the routed top of run T7 | T16, `e0bdfdc`; T7, `eb7514b` |
+| core_clk skew / insertion, flat | 100 ps / 600 ps | over the groups on run T17's routes before its ECO 116.3 ps / 514.7 ps (probe, missed); flat on a routed top 197.9 ps / 804.3 ps (T7, missed) | T17, `0cc2681`; T7, `eb7514b` |
+| core_clk to the partition pins | 270 ps | 231.6 to 249.5 ps on run T17's routes before its ECO (probe); 459.3 ps flat on the routed top of run T7 | T17, `0cc2681`; T7, `eb7514b` |
 | core_clk insertion inside the partition | 250 ps | 230.8 ps from its pin, flat | T7, `eb7514b` |
 | ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.0 ps flat | T7, `eb7514b` |
 | Hold buffers | < 10% of cell area | partition 4.40%, top 1.53%, total 4.00% (top hold not repaired) | T7, `eb7514b` |
