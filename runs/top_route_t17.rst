@@ -172,3 +172,33 @@ global route's estimate had 11. The ECO's design repair (10% slew and
 capacitance margin) found 2,084 nets over that margin and inserted 2,123
 buffers; with its setup and hold repair it added 2,276 cells and
 rerouted 7,424 nets.
+
+6. The functional ECO did not end
+=================================
+
+The functional ECO's incremental global route (``global_route
+-end_incremental -allow_congestion`` on the 7,424 nets that the ECO
+releases: those of the 2,276 new or resized cells and of the 17,936
+cells within 2 um of them) ran on one thread in FastRoute's maze routing
+from about 10:12 (a debugger's stack trace at 10:56 and 11:37 showed
+``mazeRouteMSMD`` under ``updateDirtyRoutes``) and had not ended after
+1 hour 25 minutes. It was stopped at 11:37, so that the session could
+land between runs. No ECO database, extraction, GDS or whole sign-off of
+the top was made in this session; ``6_route.odb`` (routed, no violation)
+is the newest top database.
+
+What this shows, for the next run:
+
+* The global route's estimates missed the routed slew by far (11 pins
+  over 320 ps at SS against 1,340 on the extracted routes). The estimates
+  carry no coupling capacitance, and the misses lie on the long parallel
+  nets of the LLR chain and the request buses; this is a reading of the
+  figures, not a measured split. The design repair has to happen before
+  detailed routing, with a slew margin that covers the gap, so that the
+  routed ECO is left a few nets.
+* The ECO's release of every net within 2 um of a new cell multiplies
+  the nets to reroute (7,424 for 2,276 cells); with hundreds of nets it
+  held, with thousands the single-threaded incremental global route did
+  not end in useful time.
+* The skew over the groups (116.3 ps routed) needs the schedule to bound
+  the groups' extremes, and one delay buffer fewer on the read branch.

@@ -52,7 +52,10 @@ Where the top stands:
   514.7 ps and the SRAM pins start at 398.4 ps), and 1,340 pins over the
   320 ps slew limit at SS (up to 520 ps; 11 at the global route's
   estimate), mostly on the LLR links' and request slices' long nets. The
-  functional ECO's design repair added 2,123 buffers for them.
+  functional ECO's design repair added 2,123 buffers for them, but its
+  incremental global route over the 7,424 nets that it released had not
+  ended after 1 hour 25 minutes and was stopped at the end of the
+  session: no ECO database, GDS or whole sign-off of the top exists.
 - Run T17's global route (estimates): setup +6.7 ps at SS with no
   negative slack, hold +24.3, +13.8 and +6.9 ps at SS, TT and FF, no
   overflow, 30,340 cells, 635 hold buffers (1.00%).
@@ -85,8 +88,10 @@ Closed:
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
 - the top's ECO, extraction, GDS and whole sign-off on the current RTL:
-  run T17 is routed, its ECO had not ended when this commit was made
-  (the last whole run, T7b on the old RTL, was SIGNOFF OPEN with gatesim,
+  run T17 is routed; its functional ECO was stopped in its incremental
+  global route (`runs/top_route_t17.rst`, section 6); the slew repair has
+  to move before detailed routing, with a margin for the gap between the
+  global route's estimate and extraction (the last whole run, T7b on the old RTL, was SIGNOFF OPEN with gatesim,
   routing, ir, drc, lvs, slack, clocks and electrical open);
 - the top's routed timing, hold and electrical figures after the ECO;
   before it, run T17 read setup -30.7 ps and 1,340 slew misses at SS;
