@@ -696,6 +696,19 @@ clock pins come 49.5 ps before the partition flops on average, as
 planned, but the read registers came 11 ps after their target, so the
 skew over the groups is 97.7 ps, against 100 ps allowed flat.
 
+Run T17 is the first top of this RTL routed to the end (no router
+violation), on the same tree and schedule. On its extracted routes,
+before any ECO (a probe at SS), the partition pins are reached 231.6 to
+249.5 ps after the port, the SRAM clock pins lie at 398.4 to 413.8 ps,
+the read registers at 477.5 to 514.7 ps and the other registers at
+456.3 to 493.5 ps: 116.3 ps over the groups, which misses the 100 ps
+allowed flat. The schedule aims each group's mean at its offset, so the
+read group's own spread (37 ps: the merged-buffer registers about 13 ps
+after the group-buffer ones, and column 7's group-buffer registers about
+27 ps after the other columns') adds to the 60 ps between the SRAM and
+read offsets. The schedule has to bound the groups' extremes instead;
+the routed figures after an ECO do not exist yet.
+
 In run T14 the skew over the groups is 64.7 ps and the latest register
 522.5 ps, and the partition pins are reached 269.4 to 278.4 ps after the
 port, against 270 ps; the SRAM clock pins come 34 ps before the partition
