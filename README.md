@@ -26,9 +26,11 @@ The design is **not signed off**. The channel partition gives SIGNOFF PASS
 (whole run W7b, commit `a0d3ad5`, 27 checks, and again as run W8 on a
 replaced machine, commit `bf433ec`, 28 checks) on the current RTL of both
 levels. The top is the open level: its last whole sign-off run (T7b) is on
-a layout of the RTL before the LLR chain change, and no top of the current
-RTL has been routed to the end yet. Each figure names its run and commit;
-the records are in `runs/`.
+a layout of the RTL before the LLR chain change. The current RTL's top
+was routed to the end (no router violation) in run T17 on commit
+`0cc2681`, but its ECO did not end, so it has no GDS and no whole
+sign-off. The figures in this README are from commit `dcaf0e2` and
+earlier; each names its run and commit, and the records are in `runs/`.
 
 Where the top stands:
 - The top flow on this commit is run T17's (`runs/top_route_t17.rst`):
