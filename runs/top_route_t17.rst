@@ -193,7 +193,11 @@ What this shows, for the next run:
   over 320 ps at SS against 1,340 on the extracted routes). The estimates
   carry no coupling capacitance, and the misses lie on the long parallel
   nets of the LLR chain and the request buses; this is a reading of the
-  figures, not a measured split. The design repair has to happen before
+  figures, not a measured split. A probe on the routed database found 2
+  slew misses at SS with the placement estimate against 1,340 extracted,
+  and on the net into partition 7's ``cmd_data[50]`` 33.35 fF of wire
+  capacitance estimated against 48.60 fF extracted (one net sampled, not
+  a survey). The design repair has to happen before
   detailed routing, with a slew margin that covers the gap, so that the
   routed ECO is left a few nets.
 * The ECO's release of every net within 2 um of a new cell multiplies
