@@ -103,6 +103,7 @@ T17     finback_rlc  ``0cc2681``  tree       -80.6        -9.58     +5.9 (ff)   
 T17     finback_rlc  ``0cc2681``  schedule   --           --        --           0       --           skew 114.4 ps before, 107.6 ps after
 T17     finback_rlc  ``0cc2681``  global rt  +6.7         0         +6.9 (ff)    0       --           skew 111.2 ps, pins 234.1 ps, 30,340 cells
 T17     finback_rlc  ``0cc2681``  route      -30.7        --        +4.2 (ff)    --      0            21 iterations; 1,340 slew misses, skew 116.3 ps
+C22     both         ``5545d16``  placement  --           --        --           --      --           12 of 12 passed, on the records' commit
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -138,4 +139,4 @@ and the wide link boxes and the new schedule in ``top_route_t14.rst``
 machine with the top's clock port over the partition trunk in
 ``top_route_t16.rst`` (W8, T16, C19, C20), and the routability-driven
 placement that routed the top to the end in ``top_route_t17.rst`` (T17,
-C21). The ``(sh)`` mark is shift mode.
+C21, C22). The ``(sh)`` mark is shift mode.

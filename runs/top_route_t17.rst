@@ -206,3 +206,9 @@ What this shows, for the next run:
   not end in useful time.
 * The skew over the groups (116.3 ps routed) needs the schedule to bound
   the groups' extremes, and one delay buffer fewer on the read branch.
+
+7. CI
+=====
+
+CI run C22 (``.ci/run`` from a clean clone, empty HOME) passed 12 of 12
+on ``5545d16``, which changes no flow file after ``0cc2681`` (run C21).
