@@ -24,6 +24,27 @@ set partition_insertion [partition_insertion $views/rlc_channel_ss.lib core_clk]
 set channel_insertion   [partition_insertion $views/rlc_channel_ss.lib ch_clk]
 
 # ============================================================================
+# SRAM clock branch
+# ============================================================================
+
+# Routed and extracted, run T17 put the SRAM clock pins at 398.4 to
+# 413.8 ps and the read registers at up to 514.7 ps, 116.3 ps of core_clk
+# skew against the 100 ps allowed. The SRAM pins were 60 ps ahead of the
+# partition flops, 10 more than the schedule's 50, and their FF hold slack
+# was at least 31.1 ps. One more delay buffer in front of the SRAM feed
+# (about 20 ps, as each of the branch's two others) moves them later and
+# leaves about 11 ps of that hold slack.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match core_clock_sram_feed* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    delay_pin [$inst findITerm A] [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      core_clock_sram_delay_extra
+    puts "SRAM clock branch: delay buffer added in front of [$inst getName]"
+  }
+}
+
+# ============================================================================
 # Global routing
 # ============================================================================
 
@@ -80,6 +101,37 @@ report_slack
 set fences [lift_fences]
 global_route -start_incremental
 
+# The estimate on global routes falls short of the routed wires. On run
+# T17's routed top, with its global routes loaded, the estimate gave
+# 26.5 and 28.8 fF of wire on two 250 um partition output nets that
+# extraction put at 35.8 and 38.1 fF (1.35 and 1.32 times), and the 1,340
+# pins over the 320 ps slew limit after extraction read a median of 236 ps
+# (1.53 times less) in the estimate, where 11 pins missed. Setup fell from
+# +6.7 ps to -30.7 ps. Repair here therefore works on layer values scaled
+# to that: capacitance 1.35 times, and resistance 1.15 times for the
+# rest of the slew ratio (longer routes and more vias than the global
+# route's). The stage's reports use the platform's values again.
+proc scale_signal_layers {resistance_factor capacitance_factor} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance [expr {$r * $resistance_factor}] \
+        -capacitance [expr {$c * $capacitance_factor}]
+      incr scaled
+    }
+  }
+  if {![info exists scaled] || $scaled != 6} {
+    error "scale_signal_layers: found [expr {[info exists scaled] ? $scaled : 0}] of the 6 signal layers in setRC.tcl"
+  }
+}
+scale_signal_layers 1.15 1.35
+estimate_parasitics -global_routing
+puts "On layer values scaled to extraction:"
+report_slack
+
 # The test inputs' case analysis is lifted, since repair_design passes
 # over nets under it (scan_en at 337 ps of slew, run T9)
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]
@@ -87,6 +139,9 @@ unset_case_analysis $test_inputs
 repair_design
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
+puts "After repair, on layer values scaled to extraction:"
+report_slack
+source $platform/setRC.tcl
 
 # Hold is repaired after the tree and again on the routed database, not
 # here. Each hold buffer makes the router update the routes of its nets
