@@ -110,7 +110,10 @@ global_route -start_incremental
 # +6.7 ps to -30.7 ps. Repair here therefore works on layer values scaled
 # to that: capacitance 1.35 times, and resistance 1.15 times for the
 # rest of the slew ratio (longer routes and more vias than the global
-# route's). The stage's reports use the platform's values again.
+# route's). These values serve design repair only: on them, run T18's
+# first trial read setup at -142.4 ps (TNS -27.3 ns) where the platform's
+# values read -19.5 ps, far past the -30.7 ps that run T17's extraction
+# gave, so setup is repaired on the platform's values, as are the reports.
 proc scale_signal_layers {resistance_factor capacitance_factor} {
   global platform
   set file [open $platform/setRC.tcl]
@@ -129,19 +132,18 @@ proc scale_signal_layers {resistance_factor capacitance_factor} {
 }
 scale_signal_layers 1.15 1.35
 estimate_parasitics -global_routing
-puts "On layer values scaled to extraction:"
-report_slack
 
 # The test inputs' case analysis is lifted, since repair_design passes
 # over nets under it (scan_en at 337 ps of slew, run T9)
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $test_inputs
 repair_design
-set_case_analysis 0 $test_inputs
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-puts "After repair, on layer values scaled to extraction:"
+puts "After design repair, on layer values scaled to extraction:"
 report_slack
 source $platform/setRC.tcl
+estimate_parasitics -global_routing
+set_case_analysis 0 $test_inputs
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
 # Hold is repaired after the tree and again on the routed database, not
 # here. Each hold buffer makes the router update the routes of its nets
