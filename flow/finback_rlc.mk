@@ -165,9 +165,15 @@ eco-top: $(TOP)/7_eco_shift.odb
 # Extraction, routed timing and GDS
 # ============================================================================
 
-# Extraction takes the database of the last ECO. TOP_FINAL_SOURCE picks
-# another, for example $(TOP)/6_route.odb as routed.
-TOP_FINAL_SOURCE ?= $(TOP)/7_eco_shift.odb
+# Extraction takes the routed database as it is. The routed ECO (make
+# eco-top) is no part of the chain: on run T17's routed top, its
+# incremental global route of 4,970 nets had not ended after 75 minutes,
+# and its detailed route, with 504 nets released for sizing and one hold
+# buffer, reported 1.24 million violations at 30% of the first iteration,
+# as if every routed net were routed again over its own wires. Repair
+# therefore ends before detailed routing. TOP_FINAL_SOURCE picks another
+# database, for example $(TOP)/7_eco_shift.odb.
+TOP_FINAL_SOURCE ?= $(TOP)/6_route.odb
 
 $(eval $(call content_stamp,$(TOP)/stamps/final.sha,$(TOP_FINAL_SOURCE) $(TOP_VIEWS) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
   $(TOP_FLOW)/setup.tcl $(TOP_REPORT) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/timing.tcl))
