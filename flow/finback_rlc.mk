@@ -189,8 +189,18 @@ $(TOP)/6_final.odb: $(TOP)/stamps/final.sha
 # prerequisite, so that this target never starts a partition build.
 CHANNEL_GDS := build/rlc_channel/orfs/results/asap7/rlc_channel/base/6_final.gds
 
+# The top's synthesis maps to LVT and RVT only, so the platform merges
+# those two cell layouts; the clock multiplexer's gate and the partition
+# trunk are SLVT cells placed after synthesis, and the decaps come in every
+# flavor, so the SLVT layouts are merged as well (run T17's first merge
+# left BUFx24_ASAP7_75t_SL and three SLVT decaps empty). Set here on the
+# command line rather than in config.mk, which is an input of synthesis.
+TOP_MERGE_GDS := $(abspath $(CHANNEL_GDS)) $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
 $(TOP)/6_final.gds: $(TOP)/6_final.odb
-	$(MAKE) $(TOP_ORFS_ARGS) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) do-gds > $(TOP)/logs/6_gds.log 2>&1
+	@mkdir -p $(TOP)/orfs/logs/asap7/finback_rlc/base
+	$(MAKE) $(TOP_ORFS_ARGS) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) ADDITIONAL_GDS="$(TOP_MERGE_GDS)" \
+	  do-gds > $(TOP)/logs/6_gds.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 final-top: $(TOP)/6_final.odb $(if $(wildcard $(CHANNEL_GDS)),$(TOP)/6_final.gds)
