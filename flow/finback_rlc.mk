@@ -193,13 +193,20 @@ CHANNEL_GDS := build/rlc_channel/orfs/results/asap7/rlc_channel/base/6_final.gds
 # those two cell layouts; the clock multiplexer's gate and the partition
 # trunk are SLVT cells placed after synthesis, and the decaps come in every
 # flavor, so the SLVT layouts are merged as well (run T17's first merge
-# left BUFx24_ASAP7_75t_SL and three SLVT decaps empty). Set here on the
-# command line rather than in config.mk, which is an input of synthesis.
-TOP_MERGE_GDS := $(abspath $(CHANNEL_GDS)) $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+# left BUFx24_ASAP7_75t_SL and three SLVT decaps empty). Their LEF goes
+# on the merge's LEF list too: without it the DEF reader made empty
+# stand-ins and placed the SLVT cells off their sites (sign-off's lvs
+# gds/cells on run T17's second merge). Set here on the command line
+# rather than in config.mk, which is an input of synthesis.
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+TOP_MERGE_GDS  := $(abspath $(CHANNEL_GDS)) $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+TOP_MERGE_LEFS := $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+                  $(abspath $(CHANNEL_VIEWS))/rlc_channel.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	@mkdir -p $(TOP)/orfs/logs/asap7/finback_rlc/base
 	$(MAKE) $(TOP_ORFS_ARGS) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) ADDITIONAL_GDS="$(TOP_MERGE_GDS)" \
+	  ADDITIONAL_LEFS="$(TOP_MERGE_LEFS)" \
 	  do-gds > $(TOP)/logs/6_gds.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $@
 

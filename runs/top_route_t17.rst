@@ -212,3 +212,58 @@ What this shows, for the next run:
 
 CI run C22 (``.ci/run`` from a clean clone, empty HOME) passed 12 of 12
 on ``5545d16``, which changes no flow file after ``0cc2681`` (run C21).
+
+8. Probes on the routed database (next session)
+===============================================
+
+All on run T17's ``6_route.odb`` with its extracted SPEF, by scripts
+outside the repository, at 2 to 8 threads.
+
+Slew misses by driver and span (odb, pin positions): the 1,340 pins over
+320 ps at SS lie on 1,165 nets (two pins not found by name). 952 of them
+are driven by a partition output pin, all with a pin span of 200 to
+300 um (partition request data, LLR data, command data into partitions);
+of the 4,615 partition-driven nets of that span, about a fifth miss.
+The other 213 are nets of 50 to 175 um behind INVx1, BUFx4f and AO21x1
+cells. Two such nets read 5,337 ohm and 35.8 fF (``partition_req_data[216]``,
+270 um span) and 5,710 ohm and 38.1 fF (``channel_tdata[3520]``).
+
+Global-route estimate against extraction: with the routed database's own
+global routes loaded (``global_route -start_incremental``, then
+``estimate_parasitics -global_routing``), the two nets above read 26.5 and
+28.8 fF of wire (extraction 1.35 and 1.32 times that), and the 1,340
+extracted misses read a median slew of 236 ps (extraction 1.53 times
+that; 1.19 at the 10th percentile, 1.78 at the 90th, 2.32 at most; the
+lowest estimate 145 ps). The estimate had 11 pins over 320 ps, 2,333 over
+220 ps, 4,836 over 192 ps and 6,988 over 176 ps.
+
+Routed ECO, three trials of ``eco.tcl`` variants (copies of the
+repository, none committed):
+
+==========  ==========================================================  ==========================================================
+Trial       Change to the ECO                                           Result
+==========  ==========================================================  ==========================================================
+A           neighbours only when touching a new cell (4,970 nets        incremental global route of 4,201 nets still in
+            released), ``-congestion_iterations 5``                     ``mazeRouteMSMD`` after 75 minutes; stopped
+B           as A, with a full ``global_route`` in place of the          global route 2 min 45 s; the detailed route's first
+            incremental one                                             iteration reached 1,450,989 violations at 40%; stopped
+C           no design repair: sizing and one hold buffer (48 cells      incremental global route under 1 s; the detailed route's
+            added or resized, 504 nets released)                        first iteration reached 1,241,367 violations at 30%;
+                                                                        stopped
+==========  ==========================================================  ==========================================================
+
+The router, on this routed database read from disk, treats the kept
+wires as if every net were to be routed again (the same growth of
+violations with a full and with an incremental global route, and with
+500 nets as with 5,000). The cause was not found. The top's repair
+therefore ends before detailed routing, and extraction takes the routed
+database (commit ``9bc248b``); the ECO target stays in the makefile and
+out of the chain.
+
+Clock: the read registers' late end is column 7's global-buffer
+registers (510.1 to 514.7 ps; their clock gate hangs behind a BUFx4
+balance buffer, 398.1 ps at its clock pin against 363.5 to 372.9 ps for
+columns 0 to 6, which hang on the trunk taps) and the message-buffer
+registers of columns 0 and 1 (to 507.1 and 501.4 ps). The SRAM clock pins'
+worst hold slack at FF is +31.1 ps (+38.0 at TT, +53.0 at SS), none under
+25 ps, so they can take about 20 ps more delay (commit ``1f69e52``).
