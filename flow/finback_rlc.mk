@@ -196,12 +196,14 @@ CHANNEL_GDS := build/rlc_channel/orfs/results/asap7/rlc_channel/base/6_final.gds
 # left BUFx24_ASAP7_75t_SL and three SLVT decaps empty). Their LEF goes
 # on the merge's LEF list too: without it the DEF reader made empty
 # stand-ins and placed the SLVT cells off their sites (sign-off's lvs
-# gds/cells on run T17's second merge). Set here on the command line
+# gds/cells on run T17's second merge). The list replaces the platform's
+# own, which carries the RVT LEF, so that is named too. Set here on the command line
 # rather than in config.mk, which is an input of synthesis.
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 TOP_MERGE_GDS  := $(abspath $(CHANNEL_GDS)) $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 TOP_MERGE_LEFS := $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef \
-                  $(abspath $(CHANNEL_VIEWS))/rlc_channel.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+                  $(abspath $(CHANNEL_VIEWS))/rlc_channel.lef \
+                  $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	@mkdir -p $(TOP)/orfs/logs/asap7/finback_rlc/base
