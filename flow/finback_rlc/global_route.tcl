@@ -101,47 +101,11 @@ report_slack
 set fences [lift_fences]
 global_route -start_incremental
 
-# The estimate on global routes falls short of the routed wires. On run
-# T17's routed top, with its global routes loaded, the estimate gave
-# 26.5 and 28.8 fF of wire on two 250 um partition output nets that
-# extraction put at 35.8 and 38.1 fF (1.35 and 1.32 times), and the 1,340
-# pins over the 320 ps slew limit after extraction read a median of 236 ps
-# (1.53 times less) in the estimate, where 11 pins missed. Setup fell from
-# +6.7 ps to -30.7 ps. Repair here therefore works on layer values scaled
-# to that: capacitance 1.35 times, and resistance 1.15 times for the
-# rest of the slew ratio (longer routes and more vias than the global
-# route's). These values serve design repair only: on them, run T18's
-# first trial read setup at -142.4 ps (TNS -27.3 ns) where the platform's
-# values read -19.5 ps, far past the -30.7 ps that run T17's extraction
-# gave, so setup is repaired on the platform's values, as are the reports.
-proc scale_signal_layers {resistance_factor capacitance_factor} {
-  global platform
-  set file [open $platform/setRC.tcl]
-  set text [read $file]
-  close $file
-  foreach line [split $text \n] {
-    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-      set_layer_rc -layer $layer -resistance [expr {$r * $resistance_factor}] \
-        -capacitance [expr {$c * $capacitance_factor}]
-      incr scaled
-    }
-  }
-  if {![info exists scaled] || $scaled != 6} {
-    error "scale_signal_layers: found [expr {[info exists scaled] ? $scaled : 0}] of the 6 signal layers in setRC.tcl"
-  }
-}
-scale_signal_layers 1.15 1.35
-estimate_parasitics -global_routing
-
 # The test inputs' case analysis is lifted, since repair_design passes
 # over nets under it (scan_en at 337 ps of slew, run T9)
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $test_inputs
 repair_design
-puts "After design repair, on layer values scaled to extraction:"
-report_slack
-source $platform/setRC.tcl
-estimate_parasitics -global_routing
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
