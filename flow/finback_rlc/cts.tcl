@@ -293,12 +293,16 @@ foreach inst [$block getInsts] {
 }
 puts "Trunks: $repeaters repeaters"
 
-# The trunk nets are routed at twice the spacing, and at twice the width
-# on M6 and M7, for a lower and steadier resistance than the tree stage's
-# estimate assumes. Wide wires on M4 and M5 left 153 of the detailed
-# route's last 174 violations (Rect Only at their vias, run T9), which the
-# router cannot clear, so those layers keep the default width.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+# The trunk nets are routed at twice the spacing, and at three times the
+# width on M6 and M7, for a lower and steadier resistance than the tree
+# stage's estimate assumes. Twice the width broke the deck's M6.W.3 and
+# M7.W.3 (a width may not be an even multiple of the minimum: 48 and 34
+# markers on the trunk at y 188 to 208 um, run T17a); three times is an
+# odd multiple, and no run has routed it yet. Wide wires on M4 and M5 left
+# 153 of the detailed route's last 174 violations (Rect Only at their vias,
+# run T9), which the router cannot clear, so those layers keep the default
+# width.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *3}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach inst [$block getInsts] {
