@@ -1,19 +1,19 @@
 name,figure,value
 finback_rlc,bench_cycles,44618
 finback_rlc,bench_release_cycles,256
-finback_rlc,cell_area_um2,4552.24
+finback_rlc,cell_area_um2,4619.8
 finback_rlc,core_area_um2,134905
 finback_rlc,die_area_um2,136712
 finback_rlc,excepted_endpoints,68
 finback_rlc,exceptions,7
-finback_rlc,hold_slack_ns,-0.160379
+finback_rlc,hold_slack_ns,-0.064461
 finback_rlc,max_delays_ns,0.888888
 finback_rlc,period_ns,0.888888
-finback_rlc,power_mw,82.2121
-finback_rlc,setup_slack_ns,-0.128855
-finback_rlc,synth_cells,22436
-finback_rlc,timed_endpoints,37497
-finback_rlc,wire_length_um,1.70565e+06
+finback_rlc,power_mw,56.4252
+finback_rlc,setup_slack_ns,-0.030659
+finback_rlc,synth_cells,24701
+finback_rlc,timed_endpoints,39737
+finback_rlc,wire_length_um,1.66348e+06
 rlc_channel,bench_cycles,44618
 rlc_channel,bench_release_cycles,256
 rlc_channel,cell_area_um2,3511.97

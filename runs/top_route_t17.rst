@@ -267,3 +267,62 @@ columns 0 to 6, which hang on the trunk taps) and the message-buffer
 registers of columns 0 and 1 (to 507.1 and 501.4 ps). The SRAM clock pins'
 worst hold slack at FF is +31.1 ps (+38.0 at TT, +53.0 at SS), none under
 25 ps, so they can take about 20 ps more delay (commit ``1f69e52``).
+
+9. Whole sign-off of the routed top, without ECO (run T17a)
+===========================================================
+
+``make final-top TOP_FINAL_SOURCE=<run T17's 6_route.odb>`` on a copy of
+commit ``d1a0f77``'s files (the final stage's inputs are those of
+``0cc2681``; the partition's files are the build in place, which no
+partition sign-off run has judged, see levels), then ``signoff run
+signoff/finback_rlc.toml -j 4 --record`` (1 hour 2 minutes, most of it in
+drc). The first GDS merge stopped on SLVT cells without a layout; the
+second placed them off their sites, since their LEF was not on the
+merge's list (commits ``724f0c7``, ``7e56e87``, ``1b7ad07`` fix both). The
+ir items ran on a power-source file older than the grid's pads. lvs, drc
+and ir were run again on the third merge with the regenerated sources
+(``--only lvs,drc,ir``, run T17b).
+
+SIGNOFF FAIL, 20 checks passed. Per check:
+
+==============  ==========================================================================
+Check           Result
+==============  ==========================================================================
+clocks          passes (the pending row is removed)
+routing         passes (the pending row is removed)
+gatesim         passes, 24 runs (the pending row is removed)
+equiv, rtl      pass (compared with scan_en = 0)
+macros, power   pass; power 56.4 mW
+crossings       passes
+mutants         passes
+slack           open: setup -30.7 ps at SS (func; 115 of 19,175 endpoints, 0.71 ns in
+                all), worst into partition 7's ``cmd_data[24]``; shift hold -64.5 /
+                -40.6 / -36.8 ps at SS / TT / FF (15, 9 and 28 endpoints), from
+                ``scan_in`` ports into partition 3's ``scan_in[7]`` and into the
+                read registers' scan inputs; func hold passes at every corner
+electrical      open: 1,340 / 278 / 139 pins over the 320 ps slew limit at SS / TT / FF
+                in both modes, worst ``u_channel7/cmd_data[50]`` 520 ps
+lvs (T17b)      wells only (the ``tool:`` row: the 1,376 n-wells of the eight
+                partitions, as on run T7); shorts and the other items pass, so the
+                shorts row is removed
+ir (T17b)       passes: static drop 1.48% on VDD, 1.27% on VSS (2.5% allowed), the
+                pending row is removed
+drc             on the second merge: the misplaced SLVT cells at (317 to 319, 216 um)
+                and 48 M6.W.3 and 34 M7.W.3 markers (a width that is an even
+                multiple of the minimum) on the clock trunk's double-width wires at
+                y 188 to 208 um; T17b's figures are in section 10
+levels          fails: the partition GDS in the build had no sign-off run of its own
+==============  ==========================================================================
+
+Flat timing (``make flat``, 2 jobs, run X8) on the same layout and partition
+build: setup -119.6 ps at SS func (128 endpoints; the worst path runs
+from the command decoder through partition 7's input hold buffer,
+277.6 ps behind the 520 ps slew at its pin), +96.3 and +161.6 ps at TT and
+FF; hold +21.0 / +11.9 / +3.5 ps in func, -85.4 / -42.9 / -31.6 ps in
+shift (70, 28 and 66 endpoints). Clocks: core_clk insertion 514.7 ps over
+all sinks (600), skew 116.3 ps (100, missed), port to partition pins
+250.7 ps (270), ch_clk insertion 149.5 to 151.8 ps and skew 4.3 ps. Hold
+buffers 4.64% (partition), 1.00% (top), 4.13% in total.
+
+The routed top's picture in ``doc/images/finback_rlc_route.png`` is from
+this GDS (``make pictures``' recipe, run on the copy).
