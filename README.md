@@ -11,9 +11,9 @@ channel partition `rlc_channel`.
 
 ![Placed top level (run T6): partitions (lower row) and SRAMs in dark grey, read registers in red and olive, LLR links in pink and request slices in dark red in the link boxes above the channels, LLR arbiter in brown, request arbiter in navy, command decoder in orange](doc/images/finback_rlc_place.png)
 
-The routed top (run T7, routing layers M1 to M7 from its GDS, commit `eb7514b`):
+The routed top of the current RTL (run T17a, routing layers from its GDS, layout of commit `0cc2681`, merged with commit `1b7ad07`'s recipe):
 
-![Routed top level (run T7) from its GDS, routing layers only](doc/images/finback_rlc_route.png)
+![Routed top level (run T17a) from its GDS, routing layers only](doc/images/finback_rlc_route.png)
 
 The partition as placed (run T2, cells coloured by module) and as routed
 after its ECO (run E1, routing layers M1 to M6 from its GDS):
@@ -25,48 +25,43 @@ after its ECO (run E1, routing layers M1 to M6 from its GDS):
 The design is **not signed off**. The channel partition gives SIGNOFF PASS
 (whole run W7b, commit `a0d3ad5`, 27 checks, and again as run W8 on a
 replaced machine, commit `bf433ec`, 28 checks) on the current RTL of both
-levels. The top is the open level: its last whole sign-off run (T7b) is on
-a layout of the RTL before the LLR chain change. The current RTL's top
-was routed to the end (no router violation) in run T17 on commit
-`0cc2681`, but its ECO did not end, so it has no GDS and no whole
-sign-off. The figures in this README are from commit `dcaf0e2` and
-earlier; each names its run and commit, and the records are in `runs/`.
+levels. The top is the open level. Its first whole sign-off on the current
+RTL, run T17a (routed layout of run T17, commit `0cc2681`, no ECO; records
+committed at `ac8bc10`), is SIGNOFF FAIL with 20 checks passed. The figures
+in this README name their run and commit; the records are in `runs/`.
 
-Where the top stands:
-- The top flow on this commit is run T17's (`runs/top_route_t17.rst`):
-  run T16's flow (`core_clk` on the north edge above the partition
-  trunk's root, the multiplexer's output gate and the partition trunk in
-  SLVT, the LLR port at twice the pitch of the other north pins), with
-  routability-driven global placement in place of the row cut over the
-  column-gap mouths. Placed for wire length, the link cells gathered
-  where the partitions' LLR buses come up the gaps (up to 744 signal pins
-  in a 5 um by 5 um bin in run T16, where 12,761 of its 14,069 route
-  violations after 5 iterations lay); with the placer's congestion
-  estimate no bin over a mouth is among the densest (483 at most).
-- Run T17's detailed route ended with **no violation** after 21
-  iterations in 2 hours 19 minutes (1,237 after 5 iterations; run T14
-  7,096, run T16 14,069): the first top of the current RTL routed to the
-  end.
-- Routed, before its ECO (the ECO's own report and a probe on the
-  extracted database): setup -30.7 ps at SS, hold +4.2 ps at FF, the
-  partition pins 231.6 to 249.5 ps from the port (270 ps allowed), skew
-  over the groups 116.3 ps (100 ps allowed flat: the read registers reach
-  514.7 ps and the SRAM pins start at 398.4 ps), and 1,340 pins over the
-  320 ps slew limit at SS (up to 520 ps; 11 at the global route's
-  estimate), mostly on the LLR links' and request slices' long nets. The
-  functional ECO's design repair added 2,123 buffers for them, but its
-  incremental global route over the 7,424 nets that it released had not
-  ended after 1 hour 25 minutes and was stopped at the end of the
-  session: no ECO database, GDS or whole sign-off of the top exists.
-- Run T17's global route (estimates): setup +6.7 ps at SS with no
-  negative slack, hold +24.3, +13.8 and +6.9 ps at SS, TT and FF, no
-  overflow, 30,340 cells, 635 hold buffers (1.00%).
-- Earlier runs (T7 to T16) are summarized in `runs/README.rst`; the last
-  whole sign-off of the top, run T7b, is on the RTL before the LLR chain
-  change (SIGNOFF OPEN, 8 items open).
-- The lvs wells item was run again with sign-off 1.6d on run T7's top
-  GDS (the newest top GDS): it still reports the partitions' 1,376
-  n-wells without a tap, so its `tool:` row stands.
+Where the top stands (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
+- Passing now on the routed top: clocks, routing, gatesim (24 runs), equiv,
+  rtl, macros, power (56.4 mW), crossings, mutants, and ir: static drop
+  1.48% on VDD and 1.27% on VSS (2.5% allowed) with the feed points
+  regenerated from the grid (run T17b); lvs passes but for its `tool:`
+  wells item.
+- Open: slack (func setup -30.7 ps at SS, 115 endpoints; shift hold
+  -64.5 / -40.6 / -36.8 ps at SS / TT / FF from the `scan_in` ports and the
+  read registers' scan inputs; func hold passes at every corner),
+  electrical (1,340 pins over the 320 ps slew limit at SS), drc, and
+  levels (the partition GDS in the build had no run of its own). Flat
+  timing (run X8): setup -119.6 ps, shift hold -85.4 ps, core_clk skew
+  116.3 ps (100 allowed); insertion 514.7 ps and the partition pins at
+  250.7 ps pass.
+- The routed ECO cannot run on this router: on run T17's database its
+  detailed route reported over a million violations within the first
+  iteration, with 504 nets released as with 4,970, and the incremental
+  global route of 4,970 nets did not end in 75 minutes. Extraction now
+  takes the routed database (commit `9bc248b`), so all repair has to end
+  before detailed routing.
+- Cause of the slew misses: 952 of the 1,165 nets are partition outputs,
+  driven by a BUFx2 at the partition's pin over 200 to 300 um of wire up
+  a column gap; the global route's estimate read 1.53 times less slew on
+  them (median). With the partition's output tables scaled to a BUFx6f's,
+  the same routes had 457 misses. Two repairs before detailed routing
+  were tried and dropped (trial T18, repair on scaled global-route
+  parasitics, too slow; trial T18b, `-max_wire_length`, which leaves the
+  partition-driven nets alone). One more SRAM clock delay buffer took the
+  skew over the groups to 92.5 ps at the global route (trial T18b) and
+  stays in the flow; the clock trunk's M6/M7 width moves from twice to
+  three times the minimum for the deck's width rule (not yet routed).
+- The top has not been rerun on these changes in this session.
 
 Closed:
 - the specification, interface specification, design review (33 rows)
@@ -89,31 +84,25 @@ Closed:
   mutant proofs, each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
-- the top's ECO, extraction, GDS and whole sign-off on the current RTL:
-  run T17 is routed; its functional ECO was stopped in its incremental
-  global route (`runs/top_route_t17.rst`, section 6); the slew repair has
-  to move before detailed routing, with a margin for the gap between the
-  global route's estimate and extraction (the last whole run, T7b on the old RTL, was SIGNOFF OPEN with gatesim,
-  routing, ir, drc, lvs, slack, clocks and electrical open);
-- the top's routed timing, hold and electrical figures after the ECO;
-  before it, run T17 read setup -30.7 ps and 1,340 slew misses at SS;
-- the top's clock: skew over the groups 116.3 ps on run T17's routes
-  (100 ps allowed flat). The schedule aims each group's mean at its
-  offset, so each group's own spread (read registers 37 ps: the
-  merged-buffer registers about 13 ps after the group-buffer ones, and
-  column 7's group-buffer registers about 27 ps after the other
-  columns') comes on top of the 60 ps between the SRAM and read offsets.
-  The read branch's four delay buffers step about 20 ps each; the
-  schedule has to bound the groups' extremes instead of their means;
-- IR drop on the M8/M9 grid at 12.6 um: not yet run by the sign-off
-  command on a routed top;
+- the top's slack, electrical and drc checks and the flat figures of
+  run T17a (above); the next top run carries the partition's stronger
+  output drivers (if run W9 lands), the SRAM clock delay buffer and the
+  trunk width, and needs a design repair before detailed routing that
+  covers the estimate's slew gap at a useful speed;
+- shift hold at the top: the scan paths from the `scan_in` ports and into
+  the read registers' scan inputs miss by up to 64.5 ps at SS (func hold
+  passes); no hold repair runs on the routed top;
+- the top's clock: skew 116.3 ps flat (100 ps allowed). The schedule aims
+  each group's mean at its offset, and the read registers spread over
+  37 ps (column 7's group-buffer registers hang behind a balance buffer,
+  about 30 ps later than columns 0 to 6);
 - the top's lvs wells item, open with a `tool:` reason: it reports the
   8 x 172 n-wells of the partitions, whose taps it does not see inside a
   hardened block; `make partition-wells` stands in and finds a tap in each
-  (run X3); run again with sign-off 1.6d on run T7's GDS this session,
+  (run X3); run again with sign-off 1.6d on run T17's GDS (run T17b),
   with the same 1,376;
 - size: 244,860 standard cells as placed (8 x 26,815 of the partition of
-  run W8 and 30,340 at run T17's global route, before the ECO) against
+  run W8 and 30,340 at run T17's global route) against
   about 217,000; the specification (section 13.1) corrects the planned
   size to about 245,000, and the requirements' figure is missed.
 
@@ -126,19 +115,19 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL of both levels | W7b, `a0d3ad5` |
-| Top sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 21 passed, 8 open on the RTL before the LLR chain change | T7b, `2ab92ad` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +22.3 ps SS func (+47.7 ps on the layout under run T7) | W6b, `612d046`; W5 |
 | Hold, partition (sign-off) | >= 0 | func +6.3 ps, shift +4.2 ps (FF); +7.4 and +2.8 ps under run T7 | W6b, `612d046`; W5 |
-| core_clk setup, top | WNS >= 0 | -30.7 ps SS func routed, before the ECO (+6.7 ps at the global route's estimate); -128.9 ps routed on the RTL before the LLR chain change | T17, `0cc2681`; T7b, `2ab92ad` |
-| Hold, top | >= 0 | func +26.7 / +14.3 / +7.1 ps (SS / TT / FF) at the global route (estimate); routed: func -105.3 ps (SS), shift -160.4 ps (SS), not repaired, on the old RTL | T16, `e0bdfdc`; T7b, `2ab92ad` |
-| Flat setup / hold, both levels | >= 0 | -182.5 ps / -109.7 ps func, -204.0 ps hold shift (routed top, no ECO) | T7, `eb7514b` |
+| core_clk setup, top | WNS >= 0 | -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate) | T17a, `0cc2681` |
+| Hold, top | >= 0 | routed, no ECO: func passes at SS, TT and FF; shift -64.5 / -40.6 / -36.8 ps | T17a, `0cc2681` |
+| Flat setup / hold, both levels | >= 0 | setup -119.6 ps func SS; hold +3.5 ps func FF, -85.4 ps shift SS (routed top, no ECO) | X8 on T17a, `0cc2681` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
 | Partition outline | 1.5:1, die area 5,940 to 6,070 um2 | 63.18 x 95.04 um (1.504), 6,004.63 um2 | P1, `25901f4`; W6b, `612d046` |
 | Top outline | die area at most 138,000 um2 | 617.49 x 221.40 um, 136,712 um2 | T7b, `2ab92ad` |
 | Starting utilization | 57% | 56.9% (62.3% after routing and the ECO) | T2, W4 |
 | M6 tracks left to the top | at least a third | 82.6% free after routing | E1, `6890449` |
 | Partition layers | M1 to M6 | M6 highest, routed | W4, `6890449` |
-| Top layers | signals to M7, M8 and M9 power | routed on M1 to M6 (no wire on M7), no router violation after 21 iterations | T17, `0cc2681` |
+| Top layers | signals to M7, M8 and M9 power | routed on M1 to M6 (no wire on M7), no router violation after 21 iterations; drc open | T17, `0cc2681` |
 | Channels between partitions and macros | <= 12 um | 12.000 um widest | T4, `81f95f4` |
 | Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk; shift simulation of the routed netlist passes | W4, `6890449` |
 | Scan chains, top | 8, <= 800 flops | 6,030 flops in 8 chains (753 to 754 a chain, placed); shift simulation of both routed netlists passed on run T7's 8 x 683-684 | T9, `dc54055`; T7, `eb7514b` |
@@ -149,12 +138,12 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 95% | M2, `3a37906` |
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 17 of 20 | M2, `1d9302e` |
 | Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
-| core_clk skew / insertion, flat | 100 ps / 600 ps | over the groups on run T17's routes before its ECO 116.3 ps / 514.7 ps (probe, missed); flat on a routed top 197.9 ps / 804.3 ps (T7, missed) | T17, `0cc2681`; T7, `eb7514b` |
-| core_clk to the partition pins | 270 ps | 231.6 to 249.5 ps on run T17's routes before its ECO (probe); 459.3 ps flat on the routed top of run T7 | T17, `0cc2681`; T7, `eb7514b` |
+| core_clk skew / insertion, flat | 100 ps / 600 ps | 116.3 ps (missed) / 514.7 ps | X8 on T17a, `0cc2681` |
+| core_clk to the partition pins | 270 ps | 250.7 ps flat | X8 on T17a, `0cc2681` |
 | core_clk insertion inside the partition | 250 ps | 230.8 ps from its pin, flat | T7, `eb7514b` |
-| ch_clk skew / insertion | 80 ps / 350 ps | 5.6 ps / 151.0 ps flat | T7, `eb7514b` |
-| Hold buffers | < 10% of cell area | partition 4.40%, top 1.53%, total 4.00% (top hold not repaired) | T7, `eb7514b` |
-| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | partition 0.37%; top 3.61% VDD, 3.02% VSS (missed) | W6b; T7b, `2ab92ad` |
+| ch_clk skew / insertion | 80 ps / 350 ps | 4.3 ps / 151.8 ps flat | X8 on T17a, `0cc2681` |
+| Hold buffers | < 10% of cell area | partition 4.64%, top 1.00%, total 4.13% | X8 on T17a, `0cc2681` |
+| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | partition 0.37%; top 1.48% VDD, 1.27% VSS | W6b; T17b, `0cc2681` |
 
 ## Repository
 
@@ -203,7 +192,7 @@ ends with `ci: N passed, N failed`.
 | `make eco-channel` | the shift-mode hold ECO on the routed partition |
 | `make views-channel` | partition GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC in `build/rlc_channel/handoff` |
 | `make place-top`, `make cts-top`, `make global-route-top` | top synthesis and placement on the partition's views, clock tree, global routing |
-| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | top detailed routing, the routed ECO, extraction, GDS and hand-off files (run T7; extraction takes the routed database by default, since the ECO stops in legalization; `TOP_FINAL_SOURCE` picks another) |
+| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | top detailed routing, the routed ECO (not in the chain: its detailed route fails on this router, run T17), extraction of the routed database, GDS (the SLVT and RVT layouts merged too) and hand-off files; `TOP_FINAL_SOURCE` picks another database |
 | `make check-floorplan` | floorplan and scan target checks of both levels |
 | `make scan-shift-sim`, `make scan-shift-sim-final` | a pattern shifted through every scan chain of both placed, or both routed, netlists |
 | `make xcheck-sim` | four-state RTL simulation: no control or LLR output unknown after reset |
