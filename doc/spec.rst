@@ -706,8 +706,16 @@ allowed flat. The schedule aims each group's mean at its offset, so the
 read group's own spread (37 ps: the merged-buffer registers about 13 ps
 after the group-buffer ones, and column 7's group-buffer registers about
 27 ps after the other columns') adds to the 60 ps between the SRAM and
-read offsets. The schedule has to bound the groups' extremes instead;
-the routed figures after an ECO do not exist yet.
+read offsets. The schedule has to bound the groups' extremes instead.
+Column 7's group-buffer registers hang behind a balance buffer that the
+tree builder added (their clock gate's pin at 398.1 ps, against 363.5 to
+372.9 ps in columns 0 to 6). Flat timing of the same layout (run X8)
+gives the same 116.3 ps over all core_clk sinks, 514.7 ps of insertion
+and 250.7 ps to the partition pins. The SRAM pins' hold slack at FF was at
+least 31.1 ps, so the global route stage now adds one more delay buffer
+(about 20 ps) in front of the SRAM feed: on run T17's schedule that gave
+411.5 to 427.2 ps at the SRAM pins and 92.5 ps over the groups at the
+global route (trial T18b, estimates); it has not been routed.
 
 In run T14 the skew over the groups is 64.7 ps and the latest register
 522.5 ps, and the partition pins are reached 269.4 to 278.4 ps after the
