@@ -104,6 +104,11 @@ T17     finback_rlc  ``0cc2681``  schedule   --           --        --          
 T17     finback_rlc  ``0cc2681``  global rt  +6.7         0         +6.9 (ff)    0       --           skew 111.2 ps, pins 234.1 ps, 30,340 cells
 T17     finback_rlc  ``0cc2681``  route      -30.7        --        +4.2 (ff)    --      0            21 iterations; 1,340 slew misses, skew 116.3 ps
 C22     both         ``5545d16``  placement  --           --        --           --      --           12 of 12 passed, on the records' commit
+T17a    finback_rlc  ``0cc2681``  sign-off   -30.7        -0.71     -64.5 (sh)   --      open         routed, no ECO; FAIL, 20 passed; 1,340 slew misses
+T17b    finback_rlc  ``0cc2681``  sign-off   --           --        --           --      see record   lvs, drc, ir again on the fixed merge; IR 1.48%
+X8      both         ``0cc2681``  flat       -119.6       -4.54     -85.4 (sh)   --      --           skew 116.3 ps, insertion 514.7 ps, pins 250.7 ps
+T18     finback_rlc  ``1f69e52``  global rt  -142.4       -27.3     +6.5 (ff)    --      --           scaled parasitics; stopped (also ``059b7f3``)
+T18b    finback_rlc  trial files  global rt  -23.7        -0.60     +6.9 (ff)    --      --           83 long-wire buffers; skew 92.5 ps; not routed
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -138,5 +143,6 @@ and the wide link boxes and the new schedule in ``top_route_t14.rst``
 ``top_route_t15.rst`` (T15), and the partition rebuilt on a replaced
 machine with the top's clock port over the partition trunk in
 ``top_route_t16.rst`` (W8, T16, C19, C20), and the routability-driven
-placement that routed the top to the end in ``top_route_t17.rst`` (T17,
-C21, C22). The ``(sh)`` mark is shift mode.
+placement that routed the top to the end, its whole sign-off without
+ECO, flat timing and the repair trials after it in ``top_route_t17.rst``
+(T17, C21, C22, T17a, T17b, X8, T18, T18b). The ``(sh)`` mark is shift mode.

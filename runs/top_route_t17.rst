@@ -326,3 +326,36 @@ buffers 4.64% (partition), 1.00% (top), 4.13% in total.
 
 The routed top's picture in ``doc/images/finback_rlc_route.png`` is from
 this GDS (``make pictures``' recipe, run on the copy).
+
+10. Repair before detailed routing: trials T18 and T18b
+=======================================================
+
+Both on run T17's schedule database, global route stage only, 8 threads.
+
+* T18 (commit ``1f69e52``): design and setup repair on signal-layer values
+  scaled to the extraction gap (capacitance 1.35 times, resistance 1.15
+  times). The scaled estimate read setup -142.4 ps (TNS -27.3 ns) where
+  the platform's values read -19.5 ps, far past the -30.7 ps that
+  extraction gave run T17, and was stopped. Run again with the scaling on
+  design repair only (commit ``059b7f3``), ``repair_design`` had not ended
+  its first iteration after 18 minutes: a debugger's stack showed each
+  repeater rerouting its nets in FastRoute (``updateDirtyRoutes`` under
+  ``ensureWireParasitic``). Stopped.
+* T18b (working files, not committed): ``repair_design -max_wire_length
+  180`` on placement parasitics before the global route. It found 83 long
+  wires: the partition-driven nets, the bulk of the misses, are left
+  alone. Setup at the global route read -23.7 ps (TNS -0.60 ns) against
+  run T17's -19.5 ps, before the stage's own repair. With the extra SRAM
+  delay buffer (kept in the flow, commit ``7078084``) the groups read
+  SRAM 411.5 to 427.2 ps, read registers 469.8 to 503.9 ps, other
+  registers 453.0 to 486.3 ps and partition 453.0 to 461.8 ps: 92.5 ps
+  over the groups (run T17's global route 111.2 ps). Not routed.
+
+A what-if on run T17's extracted routes, with the partition's slow view
+changed so that every output pin's transition and the load-dependent
+part of its delay are 0.36 times as large (the ratio of a BUFx6f's to a
+BUFx2's output transition at 23 and 46 fF), left 457 pins over the slew
+limit at SS (1,340 with the real view); 83 of those nets are still
+partition outputs (up to 429 ps), the rest top nets behind INVx1, BUFx4f
+and AO21x1 cells. Setup stayed at -30.7 ps: its worst path runs into a
+partition. This is a timing what-if on an edited view, not a layout.
