@@ -310,7 +310,9 @@ ir (T17b)       passes: static drop 1.48% on VDD, 1.27% on VSS (2.5% allowed), t
 drc             on the second merge: the misplaced SLVT cells at (317 to 319, 216 um)
                 and 48 M6.W.3 and 34 M7.W.3 markers (a width that is an even
                 multiple of the minimum) on the clock trunk's double-width wires at
-                y 188 to 208 um; T17b's figures are in section 10
+                y 188 to 208 um; on the third merge (T17b, 286 of the 1,426
+                windows that the deck draws) only the 48 M6.W.3 and 34 M7.W.3
+                markers remain
 levels          fails: the partition GDS in the build had no sign-off run of its own
 ==============  ==========================================================================
 
