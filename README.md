@@ -39,8 +39,9 @@ Where the top stands (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
 - Open: slack (func setup -30.7 ps at SS, 115 endpoints; shift hold
   -64.5 / -40.6 / -36.8 ps at SS / TT / FF from the `scan_in` ports and the
   read registers' scan inputs; func hold passes at every corner),
-  electrical (1,340 pins over the 320 ps slew limit at SS), drc, and
-  levels (the partition GDS in the build had no run of its own). Flat
+  electrical (1,340 pins over the 320 ps slew limit at SS), drc (48
+  M6.W.3 and 34 M7.W.3 markers on the clock trunk's double-width wires,
+  run T17b), and levels (the partition GDS in the build had no run of its own). Flat
   timing (run X8): setup -119.6 ps, shift hold -85.4 ps, core_clk skew
   116.3 ps (100 allowed); insertion 514.7 ps and the partition pins at
   250.7 ps pass.
