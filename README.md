@@ -78,7 +78,7 @@ Closed:
   PASS in both modes at SS, TT and FF (run W7b; its thinnest margin is
   shift hold at FF, +4.2 ps), insertion 216 ps from its pin, static drop
   0.37% (0.5% allowed);
-- CI: 12 of 12 on `0cc2681` (run C21), the last commit that changes the flow, and again on `5545d16` (run C22);
+- CI: 12 of 12 on `8af4fe2` (run C23), after this session's flow changes (top global route, GDS merge, clock trunk rule, power sources);
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
