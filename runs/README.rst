@@ -109,6 +109,7 @@ T17b    finback_rlc  ``0cc2681``  sign-off   --           --        --          
 X8      both         ``0cc2681``  flat       -119.6       -4.54     -85.4 (sh)   --      --           skew 116.3 ps, insertion 514.7 ps, pins 250.7 ps
 T18     finback_rlc  ``1f69e52``  global rt  -142.4       -27.3     +6.5 (ff)    --      --           scaled parasitics; stopped (also ``059b7f3``)
 T18b    finback_rlc  trial files  global rt  -23.7        -0.60     +6.9 (ff)    --      --           83 long-wire buffers; skew 92.5 ps; not routed
+W9      rlc_channel  trial files  ECO        +28.7        0         +7.5 (ff)    --      751 (router) BUFx6f outputs; 3,562.3 um2; not signed off
 C23     both         ``8af4fe2``  placement  --           --        --           --      --           12 of 12 passed, on this session's flow changes
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
@@ -146,4 +147,5 @@ machine with the top's clock port over the partition trunk in
 ``top_route_t16.rst`` (W8, T16, C19, C20), and the routability-driven
 placement that routed the top to the end, its whole sign-off without
 ECO, flat timing and the repair trials after it in ``top_route_t17.rst``
-(T17, C21, C22, T17a, T17b, X8, T18, T18b, C23). The ``(sh)`` mark is shift mode.
+(T17, C21, C22, T17a, T17b, X8, T18, T18b, C23), and the partition
+with stronger output drivers in ``channel_outputs_w9.rst`` (W9). The ``(sh)`` mark is shift mode.

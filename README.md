@@ -62,6 +62,11 @@ Where the top stands (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
   skew over the groups to 92.5 ps at the global route (trial T18b) and
   stays in the flow; the clock trunk's M6/M7 width moves from twice to
   three times the minimum for the deck's width rule (not yet routed).
+- Trial W9 (`runs/channel_outputs_w9.rst`) rebuilt the partition with
+  BUFx6f output drivers: routed setup +31.2 ps against +19.1 ps, 2.1%
+  more cell area, but its ECO's router stopped on DRT-1231 at scan-flop
+  pins and, with a retry loop, ended with 751 violations. The
+  partition flow stays the signed-off one; the change is not landed.
 - The top has not been rerun on these changes in this session.
 
 Closed:
@@ -86,9 +91,9 @@ Closed:
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
 - the top's slack, electrical and drc checks and the flat figures of
-  run T17a (above); the next top run carries the partition's stronger
-  output drivers (if run W9 lands), the SRAM clock delay buffer and the
-  trunk width, and needs a design repair before detailed routing that
+  run T17a (above); the next top run carries the SRAM clock delay
+  buffer and the trunk width, should carry the partition's stronger
+  output drivers once the partition's ECO routes clean with them, and needs a design repair before detailed routing that
   covers the estimate's slew gap at a useful speed;
 - shift hold at the top: the scan paths from the `scan_in` ports and into
   the read registers' scan inputs miss by up to 64.5 ps at SS (func hold
