@@ -67,7 +67,7 @@ Where the top stands (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
   more cell area, but its ECO's router stopped on DRT-1231 at scan-flop
   pins and, with a retry loop, ended with 751 violations. The
   partition flow stays the signed-off one; the change is not landed.
-- The top has not been rerun on these changes in this session.
+- No top run has been made with these flow changes yet.
 
 Closed:
 - the specification, interface specification, design review (33 rows)
