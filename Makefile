@@ -288,6 +288,29 @@ partition-wells:
 	klayout -b -r scripts/partition_wells.py -rd gds=$(PARTITION_WELLS_GDS)
 
 # ============================================================================
+# Synchronizer flops in scan shift
+# ============================================================================
+
+.PHONY: sync-shift-proof sync-shift-proof-selftest
+
+# The shift-mode hold exception in constraints/finback_rlc/flat_exceptions.sdc
+# rests on this proof. The netlist is no prerequisite, so that the target
+# never starts a build, and the script fails when it is missing.
+SYNC_PROOF_NETLIST ?= build/rlc_channel/6_final.v
+
+sync-shift-proof:
+	python3 scripts/sync_shift_proof.py $(SYNC_PROOF_NETLIST)
+
+# The bad case must fail on the scan input that its synchronizer feeds
+sync-shift-proof-selftest:
+	python3 scripts/sync_shift_proof.py tests/cases/sync_shift_good.v
+	output=$$(python3 scripts/sync_shift_proof.py tests/cases/sync_shift_bad.v); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL  reached .*/SI ' <<< "$$output"; then \
+	  echo "sync-shift-proof-selftest: the bad case did not fail on its scan input"; exit 1; \
+	fi
+
+# ============================================================================
 # Instance count
 # ============================================================================
 

@@ -52,10 +52,8 @@ if {[info exists ::env(FLAT_INSTANCE_SPEFS)]} {
 }
 
 set sdc_dir constraints/finback_rlc
-set sdc_files [list $sdc_dir/${mode}_mode.sdc $sdc_dir/corners.sdc $sdc_dir/${mode}_interface.sdc $sdc_dir/global.sdc]
-if {$mode eq "func"} {
-  lappend sdc_files $sdc_dir/flat_exceptions.sdc
-}
+set sdc_files [list $sdc_dir/${mode}_mode.sdc $sdc_dir/corners.sdc $sdc_dir/${mode}_interface.sdc $sdc_dir/global.sdc \
+                    $sdc_dir/flat_exceptions.sdc]
 
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process     [string toupper $corner]

@@ -49,12 +49,13 @@ signoff_step signoff_top signoff/finback_rlc.toml
 # Own scripts
 # ============================================================================
 
-step flat_timing    make flat-timing
-step layout_figures make layout-figures
-step scan_shift     make scan-shift-sim-final
-step xcheck         make xcheck-sim
-step wells          make partition-wells
-step mutant_proofs  make mutant-proofs
+step flat_timing      make flat-timing
+step layout_figures   make layout-figures
+step scan_shift       make scan-shift-sim-final
+step xcheck           make xcheck-sim
+step wells            make partition-wells
+step sync_shift_proof make sync-shift-proof
+step mutant_proofs    make mutant-proofs
 
 # ============================================================================
 # Summary

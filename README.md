@@ -87,7 +87,7 @@ Closed:
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
-  mutant proofs, each seen to fail on a bad input.
+  mutant proofs, each seen to fail on a bad input, as is the synchronizer shift proof.
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
 - the top's slack, electrical and drc checks and the flat figures of
@@ -204,6 +204,7 @@ ends with `ci: N passed, N failed`.
 | `make xcheck-sim` | four-state RTL simulation: no control or LLR output unknown after reset |
 | `make flat-timing`, `make layout-figures` | flat timing, the flat hold report and clock figures of both routed levels; SLVT, utilization, M6 and hold-buffer figures |
 | `make partition-wells` | a tap in every n-well of each placed partition, in the top's GDS |
+| `make sync-shift-proof`, `make sync-shift-proof-selftest` | proof that no synchronizer flop of the routed partition reaches a scan chain or a port in shift, which the flat shift-mode hold exception rests on, and its run on a good and a bad case |
 | `make instance-count` | standard cells, physical cells and SRAMs of both levels as placed |
 | `make power-sources` | the top's M9 feed points in `signoff/finback_rlc.power.toml` (generated, committed) |
 | `make pictures` | the layout pictures in `doc/images` |
