@@ -547,15 +547,38 @@ estimate_parasitics -placement
 # Timing repair
 # ============================================================================
 
-repair_design
+# The placement estimate reads the slew of long nets low. On the 1,340
+# pins that run T17's extraction put over the 320 ps limit at SS, the
+# extracted slew was 1.22 to 1.73 times the placement estimate (10th to
+# 90th percentile, 1.47 median), and 952 of them were partition outputs.
+# Design repair therefore aims 40% under the limit here (192 ps, about
+# 320 / 1.73). On run T17's tree database that setting buffered the
+# partition-driven nets too: those over 185 ps fell from 3,258 to 299, for
+# 7,144 buffers (+1.2% of the top's cell area) in 15 s. The global-route
+# stage repairs on its routes with the plain limit afterwards.
+repair_design -slew_margin 40
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
 # scan_en is freed for hold repair, so the scan links between the top's
 # flops are mended on the same tree that shifts them. The SRAM inputs carry
 # their 50 ps hold requirement in the macros' Liberty.
+#
+# The chain heads are timed as in shift, where the tester drives scan_in
+# at the mean clock arrival (the shift interface constraints). In func they
+# are held by case analysis, so no stage repaired them, and run T17a's
+# shift hold failed by up to 64.5 ps at SS from scan_in ports into
+# partition 3's scan_in[7] and the read registers' scan inputs. Here they
+# take a minimum delay on core_clk, which reaches the same registers through
+# the same tree behind the multiplexers, 25 ps earlier than the tester's, so
+# that the heads keep that margin over the estimate once routed. No maximum
+# delay is set: the shift paths' setup is not repaired here.
+set scan_inputs [get_ports scan_in*]
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis $scan_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min -25 $scan_inputs
 repair_timing -hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $scan_inputs
 
 # ============================================================================
 # Detailed placement
