@@ -146,6 +146,21 @@ puts "eco: $added cells added, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/rlc_channel/reports/7_eco_congestion.rpt
 
+# Released around the new cells alone, the wires kept beside them left
+# scan-flop pins without an access point (DRT-1231, trial W9), and each
+# retry spread the damage. Every signal net therefore loses its wire and
+# is routed again along its kept guide.
+set released 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr released
+  }
+}
+puts "eco: $released signal wires released for routing along their guides"
+
 # ============================================================================
 # Fill and routing
 # ============================================================================

@@ -32,7 +32,14 @@ source flow/rlc_channel/scan_stitch.tcl
 # the clocks and the inputs under case analysis; scan_en and scan_mode get
 # theirs by hand, with the case analysis lifted for the repair, so that the
 # enable of the 3,900 scan flops gets a buffer tree instead of one net.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+# The top loads most outputs with 200 to 300 um of wire up a column gap
+# (36 to 50 fF and about 5 kohm extracted). Behind a BUFx2, 952 of them
+# were over the 320 ps slew limit at the top's sinks on run T17's routes;
+# with the partition's output tables scaled to a BUFx6f's (0.36 times the
+# transition and the load slope) the same routes had 457 pins over, 83 of
+# them on partition outputs (up to 429 ps); the top repairs the rest.
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_L
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 foreach port {scan_en scan_mode} {
