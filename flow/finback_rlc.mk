@@ -117,10 +117,19 @@ $(TOP)/stamps/schedule.sha: $(TOP)/5_cts.odb
 $(TOP)/5_1_schedule.odb: $(TOP)/stamps/schedule.sha
 	$(TOP_STAGE) $(TOP_FLOW)/schedule.tcl > $(TOP)/logs/5_1_schedule.log 2>&1
 
-$(eval $(call content_stamp,$(TOP)/stamps/global_route.sha,$(TOP)/5_1_schedule.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
+# Shift-mode hold repair, in a session of its own with the shift
+# constraints alone
+$(eval $(call content_stamp,$(TOP)/stamps/shift_hold.sha,$(TOP)/5_1_schedule.odb $(TOP_VIEWS) $(TOP_SHIFT_SDC) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/fences.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/shift_hold.tcl))
+
+$(TOP)/stamps/shift_hold.sha: $(TOP)/5_1_schedule.odb
+$(TOP)/5_2_shift_hold.odb: $(TOP)/stamps/shift_hold.sha
+	$(TOP_STAGE) $(TOP_FLOW)/shift_hold.tcl > $(TOP)/logs/5_2_shift_hold.log 2>&1
+
+$(eval $(call content_stamp,$(TOP)/stamps/global_route.sha,$(TOP)/5_2_shift_hold.odb $(TOP_VIEWS) $(TOP_FUNC_SDC) \
   $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/fences.tcl $(TOP_REPORT) $(TOP_FLOW)/global_route.tcl))
 
-$(TOP)/stamps/global_route.sha: $(TOP)/5_1_schedule.odb
+$(TOP)/stamps/global_route.sha: $(TOP)/5_2_shift_hold.odb
 $(TOP)/6_1_global_route.odb: $(TOP)/stamps/global_route.sha
 	$(TOP_STAGE) $(TOP_FLOW)/global_route.tcl > $(TOP)/logs/6_1_global_route.log 2>&1
 

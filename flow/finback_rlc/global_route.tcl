@@ -7,7 +7,7 @@ source [file dirname [info script]]/setup.tcl
 source $project_root/flow/finback_rlc/clock_groups.tcl
 source $project_root/flow/finback_rlc/fences.tcl
 
-read_db $build/5_1_schedule.odb
+read_db $build/5_2_shift_hold.odb
 
 # The SDC is read with the tree built, so the port budgets follow the mean
 # clock arrival from the start.
