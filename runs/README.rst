@@ -111,6 +111,13 @@ T18     finback_rlc  ``1f69e52``  global rt  -142.4       -27.3     +6.5 (ff)   
 T18b    finback_rlc  trial files  global rt  -23.7        -0.60     +6.9 (ff)    --      --           83 long-wire buffers; skew 92.5 ps; not routed
 W9      rlc_channel  trial files  ECO        +28.7        0         +7.5 (ff)    --      751 (router) BUFx6f outputs; 3,562.3 um2; not signed off
 C23     both         ``8af4fe2``  placement  --           --        --           --      --           12 of 12 passed, on this session's flow changes
+T19     finback_rlc  ``f3b07c8``  tree       -80.6        -10.02    +6.1 (ff)    --      --           7,130 slew buffers at a 40% margin, 37,467 cells
+T19     finback_rlc  ``f3b07c8``  global rt  +8.4         0         +6.9 (ff)    0       --           skew 88.3 ps, pins 222.4 ps; shift -108.5 ps (probe)
+T19     finback_rlc  ``f3b07c8``  route      --           --        --           --      6,080        after 8 of 24 iterations, stopped; cells in the gaps
+T19s    finback_rlc  ``b6cd417``  global rt  +10.2        0         +6.9 (ff)    0       --           shift stage: +20.4 / +10.9 ps (SS / FF); not routed
+W9b     rlc_channel  ``e7fe519``  ECO        +26.3        0         +6.8 (ff)    --      0 (router)   full release along guides; 3,585.6 um2
+W10     rlc_channel  ``e7fe519``  sign-off   +23.3        0         +4.3         --      0 (deck)     W9b's layout; PASS, 27 passed, recorded
+C24     both         ``b6cd417``  placement  --           --        --           --      --           12 of 12 passed, on the partition and shift-stage changes
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -148,4 +155,6 @@ machine with the top's clock port over the partition trunk in
 placement that routed the top to the end, its whole sign-off without
 ECO, flat timing and the repair trials after it in ``top_route_t17.rst``
 (T17, C21, C22, T17a, T17b, X8, T18, T18b, C23), and the partition
-with stronger output drivers in ``channel_outputs_w9.rst`` (W9). The ``(sh)`` mark is shift mode.
+with stronger output drivers in ``channel_outputs_w9.rst`` (W9, W9b, W10),
+and the slew repair at the tree stage with the shift-mode hold stage in
+``top_route_t19.rst`` (T19, T19s). The ``(sh)`` mark is shift mode.

@@ -23,9 +23,9 @@ after its ECO (run E1, routing layers M1 to M6 from its GDS):
 ## Status
 
 The design is **not signed off**. The channel partition gives SIGNOFF PASS
-(whole run W7b, commit `a0d3ad5`, 27 checks, and again as run W8 on a
-replaced machine, commit `bf433ec`, 28 checks) on the current RTL of both
-levels. The top is the open level. Its first whole sign-off on the current
+on the current RTL of both levels: with its BUFx6f output drivers in run
+W10 (commit `e7fe519`, 27 checks, figures recorded), and before that change
+in runs W7b (`a0d3ad5`) and W8 (`bf433ec`). The top is the open level. Its first whole sign-off on the current
 RTL, run T17a (routed layout of run T17, commit `0cc2681`, no ECO; records
 committed at `ac8bc10`), is SIGNOFF FAIL with 20 checks passed. The figures
 in this README name their run and commit; the records are in `runs/`.
@@ -62,12 +62,25 @@ Where the top stands (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
   skew over the groups to 92.5 ps at the global route (trial T18b) and
   stays in the flow; the clock trunk's M6/M7 width moves from twice to
   three times the minimum for the deck's width rule (not yet routed).
-- Trial W9 (`runs/channel_outputs_w9.rst`) rebuilt the partition with
-  BUFx6f output drivers: routed setup +31.2 ps against +19.1 ps, 2.1%
-  more cell area, but its ECO's router stopped on DRT-1231 at scan-flop
-  pins and, with a retry loop, ended with 751 violations. The
-  partition flow stays the signed-off one; the change is not landed.
-- No top run has been made with these flow changes yet.
+- Run T19 (`runs/top_route_t19.rst`, commit `f3b07c8`) repaired slew at
+  the tree stage 40% under the limit on placement estimates, which also
+  buffers the partition-driven nets, and reached the global route with
+  setup +8.4 ps, hold +6.9 ps at FF, no overflow and 88.3 ps over the
+  clock groups. Its detailed route did not converge (6,080 violations
+  after 8 iterations) and was stopped: the repair had put 2,653 cells
+  into the 12 um gaps between the partitions (y 70 to 100 um, run T17: 4),
+  where the LLR buses rise. A probe of the same repair puts 2,706 buffers
+  there with the partition views in place and 122 with its BUFx6f
+  output views. A shift-mode probe on its global route read shift hold
+  -108.5 ps at SS into partition 0's `scan_in[7]` and `rx_data` pins.
+- The partition now drives its outputs through BUFx6f cells, and its
+  shift ECO reroutes every signal net along its kept guide (commit
+  `e7fe519`): trial W9b routed the ECO to no violation, setup +26.3 ps,
+  3,585.6 um2 (`runs/channel_outputs_w9.rst`).
+- The top has a shift-mode hold stage on fresh global routes between the
+  schedule and the global route stage (trial T19s: -106.5 ps before,
+  +20.4 / +18.1 / +10.9 ps at SS / TT / FF after, estimates).
+- No top run has been routed with these flow changes yet.
 
 Closed:
 - the specification, interface specification, design review (33 rows)
@@ -83,7 +96,7 @@ Closed:
   PASS in both modes at SS, TT and FF (run W7b; its thinnest margin is
   shift hold at FF, +4.2 ps), insertion 216 ps from its pin, static drop
   0.37% (0.5% allowed);
-- CI: 12 of 12 on `8af4fe2` (run C23), after this session's flow changes (top global route, GDS merge, clock trunk rule, power sources);
+- CI: 12 of 12 on `b6cd417` (run C24), after the partition's output drivers and ECO release and the top's tree-stage repair and shift-mode hold stage;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
@@ -91,13 +104,14 @@ Closed:
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
 - the top's slack, electrical and drc checks and the flat figures of
-  run T17a (above); the next top run carries the SRAM clock delay
-  buffer and the trunk width, should carry the partition's stronger
-  output drivers once the partition's ECO routes clean with them, and needs a design repair before detailed routing that
-  covers the estimate's slew gap at a useful speed;
-- shift hold at the top: the scan paths from the `scan_in` ports and into
-  the read registers' scan inputs miss by up to 64.5 ps at SS (func hold
-  passes); no hold repair runs on the routed top;
+  run T17a (above). The next top run carries the SRAM clock delay
+  buffer, the trunk width, the tree stage's slew repair, the shift-mode
+  hold stage and the partition's BUFx6f outputs (run W10), none of which
+  has been routed at the top together;
+- shift hold at the top: routed, the scan paths from the `scan_in` ports
+  and into the read registers' scan inputs missed by up to 64.5 ps at SS
+  (run T17a, func hold passes); the shift-mode hold stage repairs them on
+  the global routes (trial T19s), not yet routed;
 - the top's clock: skew 116.3 ps flat (100 ps allowed). The schedule aims
   each group's mean at its offset, and the read registers spread over
   37 ps (column 7's group-buffer registers hang behind a balance buffer,
@@ -120,10 +134,10 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL of both levels | W7b, `a0d3ad5` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL of both levels, BUFx6f outputs | W10, `e7fe519` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T17a/T17b, `0cc2681` layout |
-| core_clk setup, partition (sign-off) | WNS >= 0 | +22.3 ps SS func (+47.7 ps on the layout under run T7) | W6b, `612d046`; W5 |
-| Hold, partition (sign-off) | >= 0 | func +6.3 ps, shift +4.2 ps (FF); +7.4 and +2.8 ps under run T7 | W6b, `612d046`; W5 |
+| core_clk setup, partition (sign-off) | WNS >= 0 | +23.3 ps SS (+22.3 ps before the output drivers changed) | W10, `e7fe519`; W6b |
+| Hold, partition (sign-off) | >= 0 | +4.3 ps, worst of both modes (W6b: func +6.3 ps, shift +4.2 ps at FF) | W10, `e7fe519`; W6b |
 | core_clk setup, top | WNS >= 0 | -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate) | T17a, `0cc2681` |
 | Hold, top | >= 0 | routed, no ECO: func passes at SS, TT and FF; shift -64.5 / -40.6 / -36.8 ps | T17a, `0cc2681` |
 | Flat setup / hold, both levels | >= 0 | setup -119.6 ps func SS; hold +3.5 ps func FF, -85.4 ps shift SS (routed top, no ECO) | X8 on T17a, `0cc2681` |
