@@ -240,3 +240,19 @@ proc schedule_groups {groups insertion channel_insertion update} {
   report_clock_groups $groups $insertion $channel_insertion stdout
   return $reference
 }
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# which in shift leaves every gated register unclocked. Those pins are set
+# unknown, so the gates pass the clock as they do on silicon.
+proc open_held_clock_gates {} {
+  set held {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"] {
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held $pin
+      }
+    }
+  }
+  set_logic_dc $held
+  puts "[llength $held] clock gate pins held at 1 set unknown"
+}

@@ -35,20 +35,8 @@ foreach corner {ss tt ff} {
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/finback_rlc/${mode}_mode.sdc
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# which in shift leaves every gated register unclocked. Those pins are set
-# unknown, so the gates pass the clock as they do on silicon.
 if {$mode eq "shift"} {
-  set held {}
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    foreach pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"] {
-      if {[sta::pin_sim_logic_value $pin] eq "1"} {
-        lappend held $pin
-      }
-    }
-  }
-  set_logic_dc $held
-  puts "eco: [llength $held] clock gate pins held at 1 set unknown"
+  open_held_clock_gates
 }
 
 foreach constraint [list corners ${mode}_interface global] {

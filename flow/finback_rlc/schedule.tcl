@@ -22,16 +22,7 @@ set channel_insertion   [partition_insertion $views/rlc_channel_ss.lib ch_clk]
 # Global routing
 # ============================================================================
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-foreach layer {M3 M5 M7} {
-  set_global_routing_layer_adjustment $layer 0.0
-}
-# The global route stage routes the critical nets resistance-aware, which
-# also moves the trunk legs to other layers. Routed plain here, the
-# schedule was set on clock routes that the next stage replaced (run T10b,
-# skew 234.1 ps), so both stages use the same settings.
-global_route -congestion_iterations 50 -critical_nets_percentage 5 -resistance_aware
+route_globally $build/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 
 # ============================================================================

@@ -43,3 +43,35 @@ foreach {corner process} {ss SS tt TT ff FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty -corner $corner $views/rlc_channel_$corner.lib
 }
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# The schedule, shift hold and global route stages route with the same
+# settings, so that each stage times the clock and data routes that the
+# next one keeps (run T10b, routed plain in the schedule: skew 234.1 ps).
+proc route_globally {report} {
+  # M8 and M9 carry the supply grid alone
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  # The command, request and LLR buses of each partition, about 660 nets from
+  # its east edge, rise through the 12 um channel beside it on M3, M5 and M7,
+  # which hold about 700 tracks there besides the supply straps. With a tenth
+  # of them held back, the channels' top ends overflowed by about 2,000 in a
+  # trial on the placement of run T4, so the vertical layers keep all their
+  # tracks. Regional adjustments were not used, because this version of the
+  # router turns them into an increase of capacity.
+  foreach layer {M3 M5 M7} {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+
+  # The control nets that cross the die in the north band (the command bus
+  # to partitions 6 and 7, the llr_tready fan-out to the links) were routed
+  # on M2 over 100 um and more, with 400 ps slews at their repeaters (run T9,
+  # -179.3 ps before repair). The worst 5% of nets by slack are assigned to
+  # the low-resistance layers (trial X5, -29.0 ps before repair).
+  global_route -congestion_iterations 50 -critical_nets_percentage 5 -resistance_aware \
+      -congestion_report_file $report -verbose
+}

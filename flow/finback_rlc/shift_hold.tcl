@@ -24,19 +24,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/finback_rlc/shift_mode.sdc
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# which in shift leaves every gated register unclocked. Those pins are set
-# unknown, so the gates pass the clock as they do on silicon.
-set held {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-  foreach pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"] {
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend held $pin
-    }
-  }
-}
-set_logic_dc $held
-puts "shift hold: [llength $held] clock gate pins held at 1 set unknown"
+open_held_clock_gates
 
 foreach constraint {corners shift_interface global} {
   read_sdc $project_root/constraints/finback_rlc/$constraint.sdc
@@ -54,16 +42,11 @@ proc report_shift_hold {label} {
 # Global routing
 # ============================================================================
 
-# Routed as in the schedule and global route stages. On routes read back
-# from run T19's global route database, the incremental router stopped
-# with GRT-0183 (heap underflow) in two trials of this stage, once during
-# repair and once at its end, so the session routes afresh first.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-foreach layer {M3 M5 M7} {
-  set_global_routing_layer_adjustment $layer 0.0
-}
-global_route -congestion_iterations 50 -critical_nets_percentage 5 -resistance_aware
+# On routes read back from run T19's global route database, the
+# incremental router stopped with GRT-0183 (heap underflow) in two trials
+# of this stage, once during repair and once at its end, so the session
+# routes afresh first.
+route_globally $build/reports/5_2_congestion_initial.rpt
 estimate_parasitics -global_routing
 
 # The port delays count from the register nearest the mean clock arrival
