@@ -118,6 +118,7 @@ T19s    finback_rlc  ``b6cd417``  global rt  +10.2        0         +6.9 (ff)   
 W9b     rlc_channel  ``e7fe519``  ECO        +26.3        0         +6.8 (ff)    --      0 (router)   full release along guides; 3,585.6 um2
 W10     rlc_channel  ``e7fe519``  sign-off   +23.3        0         +4.3         --      0 (deck)     W9b's layout; PASS, 27 passed, recorded
 C24     both         ``b6cd417``  placement  --           --        --           --      --           12 of 12 passed, on the partition and shift-stage changes
+C25     both         ``0404b19``  placement  --           --        --           --      --           12 of 12 passed, after the global-routing proc refactor
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

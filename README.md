@@ -96,7 +96,7 @@ Closed:
   PASS in both modes at SS, TT and FF (run W7b; its thinnest margin is
   shift hold at FF, +4.2 ps), insertion 216 ps from its pin, static drop
   0.37% (0.5% allowed);
-- CI: 12 of 12 on `b6cd417` (run C24), after the partition's output drivers and ECO release and the top's tree-stage repair and shift-mode hold stage;
+- CI: 12 of 12 on `0404b19` (run C25), and on `b6cd417` (run C24), after the partition's output drivers and ECO release and the top's tree-stage repair and shift-mode hold stage;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
