@@ -115,19 +115,19 @@ accepted behind a waiting START is not specified.
 The cases in which packets meet on one channel are listed below, with their
 outcome.
 
-=====================================================  ================================================================
-Case                                                   Outcome
-=====================================================  ================================================================
-CONFIG, then START                                     the START uses the new value
-START, then CONFIG                                     the START keeps its snapshot; the CONFIG applies to later STARTs
-CONFIG while a START is pending or waiting             the pending or waiting START keeps its snapshot
-two CONFIGs to one register                            the later value is kept
-START to an idle channel                               the range becomes active at once
-START while a range is active, none pending            the START becomes pending
-START while a range is active and a START is pending   the START waits (above)
-STARTs in consecutive cycles                           each is taken in order and gets its own page
-START while the channel's reset is seen                an erasure page (section 8)
-=====================================================  ================================================================
+================================================================  ================================================================
+Case                                                              Outcome
+================================================================  ================================================================
+CONFIG, then START                                                the START uses the new value
+START, then CONFIG                                                the START keeps its snapshot; the CONFIG applies to later STARTs
+CONFIG while a START is pending or waiting                        the pending or waiting START keeps its snapshot
+two CONFIGs to one register                                       the later value is kept
+START to an idle channel                                          the range becomes active at once
+START while a range is active, none pending                       the START becomes pending
+START while a range is active and a START is pending              the START waits (above)
+STARTs in consecutive cycles                                      each is taken in order and gets its own page
+START taken while the channel's reset is seen in the core domain  an erasure page (section 8)
+================================================================  ================================================================
 
 A pending START becomes active when the last word of the previous range has
 entered that channel's output buffer, at which point at most
@@ -196,9 +196,10 @@ Bits         Field
 ===========  ===============================================
 
 Requests of different channels are granted round-robin, one request for each
-grant, so a waiting request is passed by at most seven requests of other
-channels. The order between channels is otherwise free, and after a core
-reset the first grant may go to any channel.
+grant, into a two-entry buffer in front of ``req_data``. A waiting request is
+therefore passed by at most seven requests of other channels granted after
+it, and by at most nine at ``req_data``. The order between channels is
+otherwise free, and after a core reset the first grant may go to any channel.
 
 7. LLR stream
 =============
@@ -214,8 +215,8 @@ whole page, round-robin among the channels that have a page ready, starting
 after the channel granted last, so a ready page waits for at most seven other
 pages. After a core reset the first grant may go to any channel. The stream
 may pause between beats of a page after ``llr_tready`` has been low. With
-``llr_tready`` held high, a page leaves in 256 consecutive cycles once its
-first beat is out.
+``llr_tready`` held high, a page leaves in 256 consecutive cycles (511 at
+``LLR_BUFFER_DEPTH`` 1) once its first beat is out.
 
 Let cycle L be the cycle in which a page's last beat is on the port, with
 cycle k following edge k. The next page is in time when its partition raised its ``llr_tvalid`` (section
@@ -232,10 +233,10 @@ pages are separated by cycles with ``llr_tvalid`` low as follows.
 After ``llr_tready`` has been low in cycle L-2, the gap can be shorter,
 down to none. The block closes a page when it takes the last beat into its
 port buffer, where the beat may still wait while the next page is granted.
-For example, with ``llr_tready`` low only in the cycle in
-which beat 254 of a page of channel 4 is on the port, a page of channel 3
-in time follows beat 255 with no cycle of ``llr_tvalid`` low, and one of
-channel 7 after one cycle. Order and completeness hold in every case.
+For example, at ``LLR_BUFFER_DEPTH`` 3, with ``llr_tready`` low only in the
+cycle in which beat 254 of a page of channel 4 is on the port, a page of
+channel 3 in time follows beat 255 with no cycle of ``llr_tvalid`` low, and
+one of channel 7 after one cycle. Order and completeness hold in every case.
 
 The block holds at most two beats that the port has not taken, and for
 channels 0, 1, 6 and 7 one more in that register. They are kept in order
@@ -249,9 +250,9 @@ An erasure page has every LLR zero and ``llr_tuser[8]`` set.
 Three events are errors. Their outcomes are listed below.
 
 * A range aborted by a channel reset (section 9.2) releases an erasure page.
-* A START accepted while its channel's reset is seen in the core domain, or a
-  pending START that becomes active while it is seen, releases an erasure page
-  and requests no reads.
+* A START that its channel takes (section 3.1) while the channel's reset is
+  seen in the core domain, or a pending START that becomes active while it is
+  seen, releases an erasure page and requests no reads.
 * Every request that a channel sends arms exactly one frame of 1,024 beats on
   its PHY side. A beat that arrives at a frame boundary with no frame armed
   (a stray beat) is dropped. It does not count toward the framing of any
@@ -303,8 +304,9 @@ below.
 9.1 Core reset alone
 --------------------
 
-* Every range, pending START, staged set and queued packet, request and LLR
-  beat is cleared. No page is sent for a range that was active or pending.
+* Every range, pending START, staged set, recorded stray beat and queued
+  packet, request and LLR beat is cleared. No page is sent for a range that
+  was active or pending.
 * ``cmd_ready``, ``req_valid`` and ``llr_tvalid`` are low from the edge at which
   the core logic enters reset until it leaves it. A request that was offered
   is withdrawn, and a page in progress ends without ``llr_tlast``.
@@ -331,9 +333,9 @@ below.
   completes normally with its own data and its error flag clear, unless a
   stray beat flagged it. A range whose last merge is written within the
   crossing window after ``ch_rst_nN`` falls may end either way.
-* A START accepted while the reset is seen in the core domain, and a pending
-  START that becomes active while it is seen, are answered with an erasure
-  page and request no reads.
+* A START that its channel takes (section 3.1) while the reset is seen in the
+  core domain, and a pending START that becomes active while it is seen, are
+  answered with an erasure page and request no reads.
 * Requests of that channel still queued in the top, and not yet offered on
   ``req_data``, are deleted while the reset is seen in the core domain. A
   request already offered stays offered until it is accepted.
@@ -354,10 +356,13 @@ After a core reset, a START accepted in the first cycle in which
 ``cmd_ready`` is high is processed normally. A beat with no read outstanding
 that arrives within the crossing window after ``core_rst_n`` rises is dropped,
 with or without a flag, and one that arrives after the window is a stray
-beat. After a channel reset, a START accepted within the crossing window
-after ``ch_rst_nN`` rises gets either an erasure page or a normal page, and a
-START accepted after the window gets a normal page. It gets exactly one page
-in either case.
+beat. After a channel reset, a START taken by its channel within the crossing
+window after ``ch_rst_nN`` rises gets either an erasure page or a normal page,
+and a START taken after the window gets a normal page. It gets exactly one
+page in either case. After a channel reset, a beat with no read outstanding
+that arrives within the crossing window after ``ch_rst_nN`` rises is dropped,
+with or without a flag, and one that arrives after the window is a stray
+beat.
 
 10. Integration requirements
 ============================

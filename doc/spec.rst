@@ -392,11 +392,12 @@ edge later than L-2 the gap is one cycle longer.
 
 With ``llr_tready`` low in cycle L-2 the gap can be shorter, down to none.
 A page closes when the arbiter takes its last beat, which may then still
-wait in the port buffer, so the next grant overlaps the draining. With
-``llr_tready`` low for one cycle while beat 254 of a page of partition 4
-is on the port, beat 255 goes into the spare and the page closes with two
-beats in the port buffer. A page of partition 3 then follows beat 255 with
-no cycle of ``llr_tvalid`` low, and a page of partition 7 after one.
+wait in the port buffer, so the next grant overlaps the draining. At
+``LLR_BUFFER_DEPTH`` 3, with ``llr_tready`` low for one cycle while beat 254
+of a page of partition 4 is on the port, beat 255 goes into the spare and
+the page closes with two beats in the port buffer. A page of partition 3
+then follows beat 255 with no cycle of ``llr_tvalid`` low, and a page of
+partition 7 after one.
 
 6.3 LLR port buffer and flow control
 ------------------------------------
@@ -549,8 +550,8 @@ rules are in the interface specification, section 9.
      - Own domain
      - Other domain
    * - ``core_rst_n``
-     - clears every range, pending START, staged set and queue, and closes
-       the command, request and LLR ports
+     - clears every range, pending START, staged set, recorded stray beat
+       and queue, and closes the command, request and LLR ports
      - each PHY side drops data, and discards to its 1,024th beat a read in
        flight or one accepted before the reset whose first beat arrives
        during it
