@@ -253,15 +253,18 @@ Three events are errors. Their outcomes are listed below.
 * A START that its channel takes (section 3.1) while the channel's reset is
   seen in the core domain, or a pending START that becomes active while it is
   seen, releases an erasure page and requests no reads.
-* Every request that a channel sends arms exactly one frame of 1,024 beats on
-  its PHY side. A beat that arrives at a frame boundary with no frame armed
-  (a stray beat) is dropped. It does not count toward the framing of any
-  later read. A beat that follows the 1,024th beat of a read is therefore a
-  stray beat even while the core side still counts that read as outstanding.
-  It is recorded in the core domain at most 8 core cycles after its
-  ``ch_clk`` edge, and sets the error flag on the next page of that channel
-  whose release begins after it is recorded. Stray beats recorded before one
-  release begins flag that one page.
+* Every request of a channel that is accepted on ``req_data`` arms exactly one
+  frame of 1,024 beats on its PHY side, and a request never accepted arms
+  none. A request whose channel's reset is seen in the core domain in the
+  cycle after its acceptance arms none either, because the controller
+  discards it (section 10). A beat that arrives at a frame boundary with no
+  frame armed (a stray beat) is dropped. It does not count toward the framing
+  of any later read. A beat that follows the 1,024th beat of a read is
+  therefore a stray beat even while the core side still counts that read as
+  outstanding. It is recorded in the core domain at most 8 core cycles after
+  its ``ch_clk`` edge, and sets the error flag on the next page of that
+  channel whose release begins after it is recorded. Stray beats recorded
+  before one release begins flag that one page.
 
 A range's release begins when its last merge is written, which is after the
 last beat of its read 6 has reached the core domain. An erasure page's
@@ -311,12 +314,12 @@ below.
   the core logic enters reset until it leaves it. A request that was offered
   is withdrawn, and a page in progress ends without ``llr_tlast``.
 * The PHY sides drop read data. A read in flight when the reset is seen on the
-  PHY side, or a read accepted before the reset whose first beat arrives
-  during it or after it, before the channel's next request, is discarded to
-  its 1,024th beat by the PHY side's framing, also after the reset ends. If
-  the sequencer cancelled such a read, its frame stays armed until the
-  channel's next request, and a stray beat in that interval starts a
-  1,024-beat discard without a flag.
+  PHY side, or a read accepted on ``req_data`` at edge s+1 or earlier whose
+  first beat arrives while the reset is seen there, is discarded to its
+  1,024th beat by the PHY side's framing, also after the reset ends. A frame
+  that has not started before the edge at which the PHY side leaves the reset
+  is disarmed at that edge, because the sequencer has cancelled its read
+  (section 10), so a beat at that edge finds no frame armed.
 * A beat that arrives during the reset, when no read was outstanding as the
   reset began, is dropped without a flag and starts no framing.
 * After the reset ends, the first transfer on every port is accepted and
@@ -412,6 +415,7 @@ Port                    Dir    Width  Clock     Description
 ``req_data``            out    59     core_clk  [58:56] read index, [55:48] tag, [47:0] offsets
 ``req_valid``           out    1      core_clk  request valid
 ``req_ready``           in     1      core_clk  the top's request slice empty
+``req_accepted``        in     1      core_clk  request accepted on the top's ``req_data``
 ``llr_tdata``           out    512    core_clk  LLR word
 ``llr_tvalid``          out    1      core_clk  output buffer not empty
 ``llr_tlast``           out    1      core_clk  beat 255
@@ -477,10 +481,12 @@ top, the request slice, which offers a request to the top's arbiter from the
 edge at which it takes it, one cycle after the request appears at the port.
 Its ready is high while it is empty, so it takes at most one request every
 two cycles, and the partition's ``req_ready`` is low at least in the cycle
-after each transfer.
-A channel reset withdraws the request that the partition is offering and
-empties that channel's slice, so a request caught by the reset is dropped on
-whichever side of the port it is.
+after each transfer. The top raises ``req_accepted`` in the cycle after each
+edge at which a request of the channel is accepted on ``req_data``, and the
+partition arms its frames (section 8) from these cycles. A channel reset
+withdraws the request that the partition is offering and empties that
+channel's slice, so a request caught by the reset is dropped on whichever
+side of the port it is.
 
 12. Macro buses
 ===============

@@ -552,25 +552,37 @@ rules are in the interface specification, section 9.
    * - ``core_rst_n``
      - clears every range, pending START, staged set, recorded stray beat
        and queue, and closes the command, request and LLR ports
-     - each PHY side drops data, and discards to its 1,024th beat a read in
+     - each PHY side drops data, discards to its 1,024th beat a read in
        flight or one accepted before the reset whose first beat arrives
-       during it
+       during it, and disarms a frame not started when it leaves the reset
    * - ``ch_rst_nN``
      - clears channel N's PHY side, FIFO and framing count
      - aborts the channel's range unless its last merge is written, answers
-       STARTs with an erasure page and deletes queued requests
+       STARTs with an erasure page, deletes queued requests and arms no frame
+       for a request accepted meanwhile
 
-The PHY side frames reads by a request toggle. Each request that the core
-side sends flips a toggle register, which is synchronized into ``ch_clk``;
-each change arms exactly one frame, and a beat at a frame boundary with
-nothing armed is a stray beat, dropped and not counted. The toggle is cleared
-only while both resets are seen, so neither reset alone looks like a request.
-This settles two hazards. A request accepted one or two cycles before a core
-reset arms its frame even though the core's record of it is cleared at once,
-so a read whose first beat arrives during or after the reset is discarded to
-its 1,024th beat instead of being framed as the next range's read 0. A stray
-beat never starts a frame, so it cannot leave the count mid-frame for a later
-core reset to misread.
+The PHY side frames reads by a request toggle. The top registers a pulse for
+each channel, ``req_accepted``, in the cycle after a request of that channel
+is accepted on ``req_data``. Each pulse flips a toggle register in the
+partition, unless the channel's reset is seen in the core domain, because the
+controller discards such a request. The toggle is synchronized into
+``ch_clk``, and each change arms exactly one frame. A beat at a frame
+boundary with nothing armed is a stray beat, dropped and not counted. The
+toggle is cleared only while both resets are seen, so neither reset alone
+looks like a request. Because the frame is armed from the acceptance, a
+request that a core reset withdraws while it waits in the top or on
+``req_data`` arms nothing.
+
+The core reset does not block the pulse, so a request accepted at the edge at
+which the reset is asserted arms its frame even though the core's record of
+it is cleared at once. A read whose first beat arrives while the PHY side
+sees the core reset is discarded to its 1,024th beat instead of being framed
+as the next range's read 0. The sequencers cancel every read whose first
+beat has not arrived before ``core_rst_n`` rises (interface specification,
+section 10), so the PHY side disarms a frame that has not started when it
+leaves the core reset, and a beat at that edge finds no frame armed. A stray
+beat never starts a frame, so it cannot leave the count mid-frame for a
+later core reset to misread.
 
 7.2 Scan
 --------
@@ -586,7 +598,7 @@ Level             Chains    Ports                          Contents             
 ================  ========  =============================  ===============================  ===================
 Partition c       8         ``scan_in/out[8c+7:8c]``       chains 0-6 ``core_clk``,         about 340
                                                            chain 7 ``ch_clk`` flops
-Top               8         ``scan_in/out[71:64]``         read registers, request slices,  753 to 754
+Top               8         ``scan_in/out[71:64]``         read registers, request slices,  754 to 755
                                                            LLR stages and port buffer,
                                                            decoder and arbiters
 ================  ========  =============================  ===============================  ===================
@@ -603,9 +615,10 @@ give 6,514 flops on the chains, or about 815 a chain. The single-entry
 request slices of section 6 save 8 x 61 flops. The top's synthesis then
 gave 6,046 flops, of which 6,026 went on the chains. The stage enables of
 section 6.1 add two flops, and the valid copies move from the arbiter to
-the links without changing the count, so the top now synthesizes to 6,048
-flops, 6,028 on the chains, or 753 to 754 a chain, within the 800-flop
-limit.
+the links without changing the count, so the top synthesized to 6,048
+flops, 6,028 on the chains. The request acceptance register of section 7.1
+adds eight flops, which gives an estimated 6,036 on the chains, or 754 to
+755 a chain, within the 800-flop limit.
 
 8. Clock tree plan
 ==================
@@ -777,15 +790,15 @@ the fast corner. A short branch keeps those hold buffers small against the
 The first partition budgets are below. Flat timing across both levels is the
 judge, and the budgets are revised from it.
 
-==================================  =======  =================================================  ======
-Partition ports                     Budget   Basis                                              Margin
-==================================  =======  =================================================  ======
-``gb_*``, ``mb_*`` outputs          350 ps   top route 150, SRAM setup 55, SRAM clock 60 early  85 ps
-``gb_rdata``, ``mb_rdata``          280 ps   clock-to-output 90, route 150, clock offset 20     20 ps
-``llr_*`` outputs                   450 ps   two link boxes, run T7b's delays (section 6.1)     -200 ps
-``req_*``, ``cmd_*``                450 ps   the decoder across 500 um                          n/a
-``llr_tready``, ``req_ready``       350 ps   a top register, one gate and 500 um: 180 to 340    10 ps
-==================================  =======  =================================================  ======
+================================================  =======  =================================================  ======
+Partition ports                                   Budget   Basis                                              Margin
+================================================  =======  =================================================  ======
+``gb_*``, ``mb_*`` outputs                        350 ps   top route 150, SRAM setup 55, SRAM clock 60 early  85 ps
+``gb_rdata``, ``mb_rdata``                        280 ps   clock-to-output 90, route 150, clock offset 20     20 ps
+``llr_*`` outputs                                 450 ps   two link boxes, run T7b's delays (section 6.1)     -200 ps
+``req_*``, ``cmd_*``                              450 ps   the decoder across 500 um                          n/a
+``llr_tready``, ``req_ready``, ``req_accepted``   350 ps   a top register, one gate and 500 um: 180 to 340    10 ps
+================================================  =======  =================================================  ======
 
 The partition's constraints give the top 438.9 ps of the ``llr_*`` output
 paths, counted from the mean clock of the partition's registers, which in
@@ -813,7 +826,7 @@ The partition's pins are counted below against its edges.
 Edge       Length   Pins                                        Tracks
 =========  =======  ==========================================  ===============================
 North      56 um    ``gb_*`` 523, ``mb_*`` 267, ``core_clk``     1,166 on M5, 68% used
-East       84 um    ``cmd_*`` 59, ``req_*`` 61, ``llr_*`` 524,   1,750 on M4, 37% used
+East       84 um    ``cmd_*`` 59, ``req_*`` 62, ``llr_*`` 524,   1,750 on M4, 37% used
                     ``core_rst_n``
 South      56 um    PHY receive 35, test 18                     ample
 =========  =======  ==========================================  ===============================
@@ -1026,12 +1039,22 @@ Run                        Case
                            or two for a second page of channel 0, 1, 6 or 7
 ``scan_bypass``            ``scan_mode`` high, every clock from ``scan_clk``, resets through
                            the bypass
+``read_stray_waiting``     a stray beat while channel 4's read 0 waits on ``req_data``, then
+                           while it waits in the top behind channel 3's, with the PHY
+                           pausing before read 0's last beat
+``read_withdrawn_reset``   a core reset withdraws channel 4's read 2 from ``req_data``, with
+                           beats inside the reset, then with a stray beat after it
+``read_cancelled_stray``   a core reset half a cycle after channel 5's read 0 is accepted,
+                           the read cancelled, and a stray beat after the reset
 =========================  ================================================================
 
 The sign-off command takes at most twelve runs of a bench, so two of the
 entries in ``design.json`` run a second case after the first, named by
-``+then``: ``back_to_back`` after ``config_ordering``, and ``page_order``
-after ``llr_page_gap``. The runs ``llr_lone_page`` and ``llr_page_gap`` use
+``+then``: ``back_to_back`` after ``config_ordering``, ``page_order``
+after ``llr_page_gap``, ``read_stray_waiting`` after ``stray_data``,
+``read_withdrawn_reset`` after ``llr_lone_page`` and ``read_cancelled_stray``
+after ``reset_phase``. A second case starts with a core reset of 20 cycles.
+The runs ``llr_lone_page`` and ``llr_page_gap`` use
 erasure pages, which need no reads and leave the partition as soon as the
 START is answered. After every core reset the bench also checks that the
 LLR port's word outputs are zero until the first beat (section 6.3).
@@ -1194,4 +1217,13 @@ rlc_llr_arbiter    for two cycles. From a random start the reset         gate si
                    state. The registers drive nothing but the            stopped on
                    assertions, and the top's synthesized netlist is      ``stage_lockstep``
                    unchanged byte for byte.
+rlc_request,       The PHY side arms a frame from a pulse that the top   testbench tests
+rlc_rx_path,       registers per channel when a request is accepted on   ``read_stray_waiting``,
+rlc_phy_rx,        ``req_data`` (new partition input ``req_accepted``),  ``read_withdrawn_reset``
+rlc_channel,       no longer when the top's request slice takes it, and  and
+finback_rlc        disarms a frame not started when it leaves the core   ``read_cancelled_stray``
+                   reset (section 7.1). A stray beat while a request     (section 12)
+                   waited in the top, or after a request withdrawn or
+                   a read cancelled by a core reset, framed or
+                   discarded the next read.
 =================  ====================================================  ==================

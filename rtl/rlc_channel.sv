@@ -23,6 +23,7 @@ module rlc_channel (
   output logic [58:0]  req_data,
   output logic         req_valid,
   input  logic         req_ready,
+  input  logic         req_accepted,
 
   // LLR stream
   output logic [511:0] llr_tdata,
@@ -60,7 +61,6 @@ module rlc_channel (
 
   logic        core_reset;
   logic        channel_reset;
-  logic        read_outstanding;
   logic        beat_valid;
   logic [31:0] beat_data;
   logic        beat_pop;
@@ -76,7 +76,7 @@ module rlc_channel (
     .rx_valid         (rx_valid),
     .core_reset       (core_reset),
     .channel_reset    (channel_reset),
-    .read_outstanding (read_outstanding),
+    .request_accepted (req_accepted),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_pop         (beat_pop),
@@ -205,8 +205,7 @@ module rlc_channel (
     .offset_sets      (offset_sets),
     .request_valid    (req_valid),
     .request_data     (req_data),
-    .request_ready    (req_ready),
-    .read_outstanding (read_outstanding)
+    .request_ready    (req_ready)
   );
 
   // --------------------------------------------------------------------------

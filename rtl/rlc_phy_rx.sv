@@ -23,11 +23,13 @@ module rlc_phy_rx
   logic                  beat_valid;
   logic                  request_seen_toggle;
   logic                  read_armed;
-  logic                  request_before_reset;
+  logic                  core_reset_seen;
   logic [COUNT_BITS-1:0] beat_count;
   logic                  discarding;
 
   logic                  new_request;
+  logic                  core_reset_leaving;
+  logic                  frame_ready;
   logic                  frame_open;
   logic                  frame_last;
   logic                  frame_start;
@@ -50,6 +52,15 @@ module rlc_phy_rx
 
   assign new_request = request_toggle != request_seen_toggle;
 
+  // The sequencers cancel every read whose first beat has not arrived
+  // before the core reset ends, so a frame still unstarted when the PHY side
+  // leaves the core reset is disarmed. A frame that starts during the core
+  // reset is discarded to its 1,024th beat.
+  always_ff @(posedge ch_clk)
+    core_reset_seen <= core_reset;
+
+  assign core_reset_leaving = core_reset_seen && !core_reset;
+
   // The channel reset cancels the read, so a request seen during it arms
   // nothing.
   always_ff @(posedge ch_clk)
@@ -57,28 +68,17 @@ module rlc_phy_rx
       read_armed <= 1'b0;
     else if (new_request)
       read_armed <= 1'b1;
-    else if (frame_start)
+    else if (frame_start || core_reset_leaving)
       read_armed <= 1'b0;
 
-  // A read still armed when the core reset is seen was requested before it,
-  // so its frame is discarded. A request after the reset arms a normal frame
-  // in its place.
-  always_ff @(posedge ch_clk)
-    if (channel_reset)
-      request_before_reset <= 1'b0;
-    else if (new_request)
-      request_before_reset <= core_reset;
-    else if (frame_start)
-      request_before_reset <= 1'b0;
-    else if (core_reset && read_armed)
-      request_before_reset <= 1'b1;
-
-  // Beat classification
+  // Beat classification. A beat at the edge at which the PHY side leaves
+  // the core reset finds the frame already disarmed.
+  assign frame_ready = read_armed && !core_reset_leaving;
   assign frame_open  = beat_count != '0;
   assign frame_last  = beat_count == COUNT_BITS'(BEATS_PER_READ - 1);
-  assign frame_start = beat_valid && !frame_open && read_armed;
-  assign stray_beat  = beat_valid && !frame_open && !read_armed && !core_reset;
-  assign push_valid  = !core_reset && ((frame_start && !request_before_reset) || (beat_valid && frame_open && !discarding));
+  assign frame_start = beat_valid && !frame_open && frame_ready;
+  assign stray_beat  = beat_valid && !frame_open && !frame_ready && !core_reset;
+  assign push_valid  = !core_reset && (frame_start || (beat_valid && frame_open && !discarding));
   assign overflow    = push_valid && !push_ready;
 
   // Framing state
@@ -94,7 +94,7 @@ module rlc_phy_rx
         beat_count <= beat_count + 1'b1;
 
       if (frame_start)
-        discarding <= core_reset || request_before_reset;
+        discarding <= core_reset;
       else if (beat_valid && frame_open && frame_last)
         discarding <= 1'b0;
       else if (core_reset && frame_open)

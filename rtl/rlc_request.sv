@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // rlc_request.sv
-// Offset request register and outstanding-read flag
+// Offset request register
 // ----------------------------------------------------------------------------
 
 module rlc_request (
@@ -18,8 +18,7 @@ module rlc_request (
   // Request port
   output logic         request_valid,
   output logic [58:0]  request_data,
-  input  logic         request_ready,
-  output logic         read_outstanding
+  input  logic         request_ready
 );
 
   logic valid_held;
@@ -55,17 +54,5 @@ module rlc_request (
   always_ff @(posedge clk)
     if (request_load)
       request_data <= {read_index, range_tag, offset_sets[48*read_index +: 48]};
-
-  // --------------------------------------------------------------------------
-  // Outstanding read
-  // --------------------------------------------------------------------------
-
-  // A channel reset cancels the read in flight, so any later beat of it is
-  // flagged as a stray.
-  always_ff @(posedge clk)
-    if (reset || channel_reset || read_done)
-      read_outstanding <= 1'b0;
-    else if (transfer)
-      read_outstanding <= 1'b1;
 
 endmodule

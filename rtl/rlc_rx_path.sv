@@ -15,7 +15,7 @@ module rlc_rx_path
   input  logic                 rx_valid,
   output logic                 core_reset,
   output logic                 channel_reset,
-  input  logic                 read_outstanding,
+  input  logic                 request_accepted,
   output logic                 beat_valid,
   output logic [BEAT_BITS-1:0] beat_data,
   input  logic                 beat_pop,
@@ -26,8 +26,6 @@ module rlc_rx_path
   logic                 ch_core_reset;
   logic                 ch_core_reset_synced;
   logic                 core_channel_reset_synced;
-  logic                 read_outstanding_delayed;
-  logic                 read_request;
   logic                 request_toggle;
   logic                 ch_request_toggle;
   logic                 push_valid;
@@ -74,21 +72,22 @@ module rlc_rx_path
   // Read-request crossing
   // --------------------------------------------------------------------------
 
-  // A request one or two cycles before a core reset makes read_outstanding
-  // pulse too briefly to be sampled in ch_clk, so each request flips a
-  // toggle instead. Requests rise at least three cycles apart, longer than a
-  // ch_clk period, so the PHY side sees every flip.
-  always_ff @(posedge core_clk)
-    read_outstanding_delayed <= read_outstanding;
-
-  assign read_request = read_outstanding && !read_outstanding_delayed;
-
+  // The top pulses request_accepted in the cycle after a request of this
+  // channel is accepted on req_data, and each pulse flips a toggle, so the
+  // PHY side arms one frame for each accepted request and none for a request
+  // that a core reset withdraws. An acceptance at the edge at which the core
+  // reset is asserted still counts, so the core reset does not block the
+  // flip. A request accepted while the channel's reset is seen is discarded
+  // by the controller and arms nothing. Acceptances are at least two cycles
+  // apart for one channel, and a frame needs 1,024 beats, so the PHY side
+  // sees every flip.
+  //
   // Clear the toggle only while both resets are seen. Either reset alone
   // would make the clear look like a request on the PHY side.
   always_ff @(posedge core_clk)
     if (core_reset && channel_reset)
       request_toggle <= 1'b0;
-    else if (read_request)
+    else if (request_accepted && !channel_reset)
       request_toggle <= !request_toggle;
 
   rlc_sync #(.WIDTH(1)) u_request_sync (

@@ -39,6 +39,11 @@ module finback_rlc_tb;
   localparam realtime RESET_SLACK = 20.0;
   localparam realtime STRAY_SLACK = 15.0;
 
+  // Read framing runs
+  localparam int RANGE_WAIT_LIMIT  = 20000;
+  localparam int PHY_PAUSE_CYCLES  = 100;
+  localparam int CANCELLED_LATENCY = 1000;
+
   // Event sources of the clock scheduler
   localparam int CORE    = CHANNELS;
   localparam int SCAN    = CHANNELS + 1;
@@ -155,6 +160,7 @@ module finback_rlc_tb;
   logic [31:0] data_seed      = 32'h0;
   longint      cycle          = 0;
   bit          vector_mode    = 1'b0;
+  int          tests_started  = 0;
 
   // Run statistics
   int pages_checked   = 0;
@@ -187,6 +193,7 @@ module finback_rlc_tb;
   bit          range_touched    [MAX_RANGES];
   bit          range_late       [MAX_RANGES];
   int          range_outcome    [MAX_RANGES];
+  bit          range_flag       [MAX_RANGES];
 
   // Per-channel lists of ranges
   int chan_range [CHANNELS][MAX_RANGES];
@@ -242,6 +249,12 @@ module finback_rlc_tb;
   logic [63:0]  req_held;
   bit           llr_hold = 1'b0;
   logic [524:0] llr_held;
+
+  // Offers as sampled at the last edge, and the channels whose offers are
+  // held against their outstanding reads
+  bit                  offer_valid = 1'b0;
+  logic [63:0]         offer_data  = '0;
+  logic [CHANNELS-1:0] offer_watch = '0;
 
   // ==========================================================================
   // Stimulus settings
@@ -599,6 +612,7 @@ module finback_rlc_tb;
       current_outcome = NORMAL;
     end
     range_outcome[rid] = current_outcome;
+    range_flag[rid]    = llr_tuser[8];
     if (current_outcome == ERASURE) begin
       range_broken[rid] = 1'b1;
       erasure_pages++;
@@ -783,6 +797,8 @@ module finback_rlc_tb;
     request_fire = req_valid && req_ready;
     llr_fire     = llr_tvalid && llr_tready;
     cmd_fired    = command_fire;
+    offer_valid  = req_valid;
+    offer_data   = req_data;
 
     if (core_in_reset) begin
       if (checks_enabled && !window_reported && (cmd_ready || req_valid || llr_tvalid)) begin
@@ -801,6 +817,12 @@ module finback_rlc_tb;
       fail(int'(req_held[63:61]), $sformatf("req_valid or req_data changed before the transfer (was %016h)", req_held));
     if (llr_hold && !(llr_tvalid && {llr_tdata, llr_tlast, llr_tid, llr_tuser} == llr_held))
       fail(int'(llr_held[11:9]), "llr_tvalid or the LLR beat changed before the transfer");
+
+    // A new offer while the channel's previous read is outstanding
+    if (req_valid && !req_hold && offer_watch[req_data[63:61]] && ch_rst_n[req_data[63:61]]
+        && owned_read_outstanding(int'(req_data[63:61])))
+      fail(int'(req_data[63:61]), $sformatf("read %0d of tag %0d offered while a read is still outstanding",
+                                            req_data[60:58], req_data[55:48]));
     cmd_hold = cmd_valid && !cmd_ready;
     cmd_held = cmd_data;
     req_hold = req_valid && !req_ready;
@@ -1096,6 +1118,85 @@ module finback_rlc_tb;
     while (!(!seq_busy[channel] && wait_count[channel] == 1 && wait_owned[channel][0])) @(posedge core_clk);
   endtask
 
+  function automatic int latest_range(int channel);
+    return chan_range[channel][chan_count[channel] - 1];
+  endfunction
+
+  // Waits until the read's request is on req_data, and ends the run if it
+  // never comes
+  task automatic wait_offer(int channel, int read);
+    longint deadline;
+    deadline = cycle + RANGE_WAIT_LIMIT;
+    while (!(offer_valid && int'(offer_data[63:61]) == channel && int'(offer_data[60:58]) == read)
+           && cycle < deadline && !finished)
+      @(posedge core_clk);
+    if (cycle >= deadline && !finished) begin
+      fail(channel, $sformatf("read %0d not offered within %0d cycles", read, RANGE_WAIT_LIMIT));
+      end_run();
+    end
+  endtask
+
+  // Beats with no read outstanding, one a ch_clk cycle
+  task automatic send_stray(int channel, int beats);
+    stray_beats[channel] = beats;
+    while (stray_beats[channel] > 0 && !finished) @(posedge core_clk);
+  endtask
+
+  // Holds the PHY before the last beat of a read. The channel's next read
+  // is not due, so no request of the channel may be accepted meanwhile.
+  task automatic pause_before_last_beat(int channel, int read);
+    int accepted;
+    pause_beat[channel] = read * BEATS_PER_READ + BEATS_PER_READ - 1;
+    wait_read_beat(channel, read, BEATS_PER_READ - 1);
+    accepted = requests_seen[channel];
+    wait_cycles(PHY_PAUSE_CYCLES);
+    if (requests_seen[channel] != accepted)
+      fail(channel, $sformatf("read %0d accepted while the PHY paused before the last beat of read %0d",
+                              read + 1, read));
+    pause_beat[channel] = -1;
+  endtask
+
+  // Waits for the range's page, which must be normal with the given error
+  // flag. The LLRs are scored on the way. A range that never releases ends
+  // the run.
+  task automatic expect_page(int rid, bit flag);
+    int     channel;
+    longint deadline;
+    channel  = range_channel[rid];
+    deadline = cycle + RANGE_WAIT_LIMIT;
+    while ((range_outcome[rid] == ANY || current_rid == rid) && cycle < deadline && !finished)
+      @(posedge core_clk);
+    if (finished) return;
+    if (range_outcome[rid] == ANY || current_rid == rid) begin
+      fail(channel, $sformatf("tag %0d released no page within %0d cycles, %0d reads requested and %0d delivered",
+                              range_tag[rid], RANGE_WAIT_LIMIT, range_next_read[rid], range_reads_done[rid]));
+      end_run();
+    end
+    if (range_outcome[rid] != NORMAL)
+      fail(channel, $sformatf("tag %0d gave an erasure page", range_tag[rid]));
+    else if (range_flag[rid] != flag)
+      fail(channel, $sformatf("tag %0d page error flag %0d, expected %0d", range_tag[rid], range_flag[rid], flag));
+  endtask
+
+  // The read framing runs start from an idle block after a core reset. Run
+  // behind another case, they first restore the default stimulus and reset
+  // the core again.
+  task automatic restart_chained_run();
+    offer_watch = '1;
+    if (tests_started < 2) return;
+    vector_mode     = 1'b0;
+    llr_ready_mode  = READY_ALWAYS;
+    req_ready_mode  = READY_ALWAYS;
+    cmd_gap_percent = 0;
+    gap_percent     = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      latency_fixed[channel] = -1;
+      pause_beat[channel]    = -1;
+    end
+    core_reset(20);
+    wait_cycles(20);
+  endtask
+
   task automatic core_reset(int cycles);
     realtime fall;
     realtime rise;
@@ -1117,6 +1218,20 @@ module finback_rlc_tb;
     core_rst_n     = 1'b0;
     core_fall_time = $realtime;
     rise = safe_core_time(core_fall_time + 16.0 * core_period + 0.020);
+    #(rise - $realtime);
+    core_rst_n     = 1'b1;
+    core_rise_time = $realtime;
+    cancel_unstarted_reads();
+  endtask
+
+  // Falls at once, away from a core_clk edge, and rises the given number of
+  // cycles later
+  task automatic core_reset_now(int cycles);
+    realtime rise;
+    #(safe_core_time($realtime) - $realtime);
+    core_rst_n     = 1'b0;
+    core_fall_time = $realtime;
+    rise = safe_core_time(core_fall_time + real'(cycles) * core_period);
     #(rise - $realtime);
     core_rst_n     = 1'b1;
     core_rise_time = $realtime;
@@ -1837,6 +1952,131 @@ module finback_rlc_tb;
     finish_traffic(60000.0);
   endtask
 
+  // Read 0 of channel 4 waits unaccepted while a beat arrives, first on
+  // req_data and then in the top behind channel 3's request. The beat is a
+  // stray and must not open read 0's frame, so read 1 still waits for read
+  // 0's last beat through a pause of the PHY.
+  task automatic run_read_stray_waiting();
+    int rid;
+    restart_chained_run();
+    latency_fixed[3] = 8;
+    latency_fixed[4] = 8;
+
+    // Held on req_data
+    req_ready_mode = READY_LOW;
+    configure_channel(4);
+    next_tag[4] = 8'hd4;
+    void'(start_range(4, NORMAL));
+    wait_commands_sent();
+    rid = latest_range(4);
+    wait_offer(4, 0);
+    wait_cycles(20);
+    send_stray(4, 1);
+    wait_cycles(10);
+    req_ready_mode = READY_ALWAYS;
+    pause_before_last_beat(4, 0);
+    expect_page(rid, 1'b1);
+    finish_traffic(20000.0);
+
+    // Held in the top behind channel 3's request on req_data
+    req_ready_mode = READY_LOW;
+    configure_channel(3);
+    configure_channel(4);
+    void'(start_range(3, NORMAL));
+    wait_offer(3, 0);
+    void'(start_range(4, NORMAL));
+    wait_commands_sent();
+    rid = latest_range(4);
+    wait_cycles(20);
+    if (!(offer_valid && int'(offer_data[63:61]) == 3))
+      fail(3, "read 0 no longer offered while req_ready was low");
+    send_stray(4, 1);
+    wait_cycles(10);
+    req_ready_mode = READY_ALWAYS;
+    pause_before_last_beat(4, 0);
+    expect_page(rid, 1'b1);
+    finish_traffic(20000.0);
+  endtask
+
+  // Read 2's request of channel 4 is on req_data, unaccepted, when the core
+  // reset withdraws it. Beats well inside the reset are dropped without a
+  // flag, one after the reset is a stray, and neither may frame the next
+  // range's read 0.
+  task automatic run_read_withdrawn_reset();
+    int rid;
+    int pages_before;
+    restart_chained_run();
+    latency_fixed[4] = 8;
+    for (int late_stray = 0; late_stray < 2 && !finished; late_stray++) begin
+      configure_channel(4);
+      void'(start_range(4));
+      wait_read_beat(4, 1, BEATS_PER_READ - 64);
+      req_ready_mode = READY_LOW;
+      wait_offer(4, 2);
+      wait_cycles(10);
+      fork
+        core_reset(30);
+        if (!late_stray) begin
+          wait (core_rst_n == 1'b0);
+          wait_cycles(18);
+          send_stray(4, 3);
+          if (core_rst_n)
+            fail(4, "beats meant for inside the core reset arrived after it");
+        end
+      join
+      req_ready_mode = READY_ALWAYS;
+      if (late_stray) begin
+        wait_cycles(40);
+        send_stray(4, 1);
+      end
+
+      // The next range
+      wait_cycles(40);
+      pages_before = pages_started[4];
+      configure_channel(4);
+      void'(start_range(4, NORMAL));
+      wait_commands_sent();
+      rid = latest_range(4);
+      expect_page(rid, late_stray != 0);
+      finish_traffic(20000.0);
+      if (pages_started[4] != pages_before + 1)
+        fail(4, $sformatf("%0d pages after the withdrawn request, expected one", pages_started[4] - pages_before));
+    end
+  endtask
+
+  // Read 0 of channel 5 is accepted half a cycle before the core reset
+  // falls, and the sequencer cancels it. A stray after the reset must find
+  // no frame armed.
+  task automatic run_read_cancelled_stray();
+    int rid;
+    int accepted;
+    int pages_before;
+    restart_chained_run();
+
+    // The sequencer holds the read until the reset cancels it
+    latency_fixed[5] = CANCELLED_LATENCY;
+    accepted = requests_seen[5];
+    void'(start_range(5));
+    wait_offer(5, 0);
+    while (requests_seen[5] == accepted && !finished) @(posedge core_clk);
+    wait_ns(core_period / 2.0);
+    core_reset_now(30);
+    latency_fixed[5] = 8;
+
+    wait_cycles(40);
+    send_stray(5, 1);
+    wait_cycles(40);
+    pages_before = pages_started[5];
+    configure_channel(5);
+    void'(start_range(5, NORMAL));
+    wait_commands_sent();
+    rid = latest_range(5);
+    expect_page(rid, 1'b1);
+    finish_traffic(20000.0);
+    if (pages_started[5] != pages_before + 1)
+      fail(5, $sformatf("%0d pages after the cancelled read, expected one", pages_started[5] - pages_before));
+  endtask
+
   task automatic run_reset_phase();
     int      choice;
     int      channel;
@@ -2033,22 +2273,26 @@ module finback_rlc_tb;
   end
 
   task automatic run_test(string name);
+    tests_started++;
     case (name)
-      "workload":            run_workload();
-      "backpressure_random": run_backpressure_random();
-      "llr_backpressure":    run_llr_backpressure();
-      "config_ordering":     run_config_ordering();
-      "back_to_back":        run_back_to_back();
-      "page_order":          run_page_order();
-      "llr_lone_page":       run_llr_lone_page();
-      "llr_page_gap":        run_llr_page_gap();
-      "core_reset":          run_core_reset();
-      "channel_reset":       run_channel_reset();
-      "stray_data":          run_stray_data();
-      "reset_phase":         run_reset_phase();
-      "vectors":             run_vectors();
-      "scan_bypass":         run_scan_bypass();
-      default:               fail(-1, $sformatf("unknown test %s", name));
+      "workload":             run_workload();
+      "backpressure_random":  run_backpressure_random();
+      "llr_backpressure":     run_llr_backpressure();
+      "config_ordering":      run_config_ordering();
+      "back_to_back":         run_back_to_back();
+      "page_order":           run_page_order();
+      "llr_lone_page":        run_llr_lone_page();
+      "llr_page_gap":         run_llr_page_gap();
+      "core_reset":           run_core_reset();
+      "channel_reset":        run_channel_reset();
+      "stray_data":           run_stray_data();
+      "read_stray_waiting":   run_read_stray_waiting();
+      "read_withdrawn_reset": run_read_withdrawn_reset();
+      "read_cancelled_stray": run_read_cancelled_stray();
+      "reset_phase":          run_reset_phase();
+      "vectors":              run_vectors();
+      "scan_bypass":          run_scan_bypass();
+      default:                fail(-1, $sformatf("unknown test %s", name));
     endcase
   endtask
 

@@ -43,6 +43,11 @@ set ready_inputs [get_ports {req_ready llr_tready}]
 set_input_delay {*}$core_outside -max 350 $ready_inputs
 set_input_delay {*}$core_outside -min 0   $ready_inputs
 
+# The request acceptance pulse comes from a register of the top, with the
+# request ports' budget.
+set_input_delay {*}$core_outside -max 350 [get_ports req_accepted]
+set_input_delay {*}$core_outside -min 0   [get_ports req_accepted]
+
 set stream_outputs [get_ports {cmd_ready req_data* req_valid llr_tdata* llr_tvalid llr_tlast llr_tuser*}]
 set_output_delay {*}$core_outside -max [expr {888.888 - 450}] $stream_outputs
 set_output_delay {*}$core_outside -min 0                      $stream_outputs

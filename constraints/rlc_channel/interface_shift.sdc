@@ -26,7 +26,7 @@ set_output_delay {*}$scan_outside -min 0    [get_ports scan_out*]
 
 # Shift captures nothing from these ports, but they switch with scan_clk in
 # test and keep the same 4 ns budget.
-set other_inputs [get_ports {core_rst_n ch_rst_n rx_data* rx_valid cmd_data* cmd_valid req_ready llr_tready gb_rdata* mb_rdata*}]
+set other_inputs [get_ports {core_rst_n ch_rst_n rx_data* rx_valid cmd_data* cmd_valid req_ready req_accepted llr_tready gb_rdata* mb_rdata*}]
 set_input_delay {*}$scan_outside -max 4000 $other_inputs
 set_input_delay {*}$scan_outside -min 0    $other_inputs
 

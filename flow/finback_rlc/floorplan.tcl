@@ -238,7 +238,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
   set high -1e12
   foreach mterm [[$partition getMaster] getMTerms] {
     set pin [$mterm getName]
-    if {![regexp {^(cmd_data\[[0-9]+\]|cmd_valid|cmd_ready|req_data\[[0-9]+\]|req_valid|req_ready)$} $pin]} continue
+    if {![regexp {^(cmd_data\[[0-9]+\]|cmd_valid|cmd_ready|req_data\[[0-9]+\]|req_valid|req_ready|req_accepted)$} $pin]} continue
     set iterm [$partition findITerm $pin]
     if {[$iterm isInputSignal]} {
       set name "bus_buffer${channel}_[regsub -all {[\[\]]} $pin _]"

@@ -163,7 +163,7 @@ place_pin_row $receive_pins south $receive_start $vertical_step {M3 M5}
 # reset, all on M4 at every second track.
 set east_pins [concat \
   [bus llr_tdata 512] llr_tvalid llr_tlast [bus llr_tuser 9] llr_tready \
-  [bus req_data 59] req_valid req_ready \
+  [bus req_data 59] req_valid req_ready req_accepted \
   [bus cmd_data 57] cmd_valid cmd_ready \
   core_rst_n]
 place_pin_row $east_pins east [expr {$die_height - 2.0}] -0.096 M4
