@@ -284,9 +284,12 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # ports. Left free, they took the link band between link boxes 2 and 4
 # (about 5,000 and 900 cells at run T10c's placement, against fewer than
 # 400 cells in the whole north band beside the request arbiter), where
-# the chain and the command bus already run.
+# the chain and the command bus already run. The request acceptance
+# flops go there too, beside the port whose ready they sample. Left free
+# between the band and the link boxes, they made global placement diverge
+# (GPL-0305).
 fence north [list [$core xMin] $link_top [$core xMax] [$core yMax]] \
-  {u_req_arbiter/* u_llr_arbiter/* u_cmd_decoder/*}
+  {u_req_arbiter/* u_llr_arbiter/* u_cmd_decoder/* partition_req_accepted*}
 
 # ============================================================================
 # Pins
