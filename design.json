@@ -144,7 +144,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure_random",
+      "+test=backpressure_random +then=read_discarded_stray",
       "+test=llr_backpressure",
       "+test=config_ordering +then=back_to_back",
       "+test=llr_lone_page +then=read_withdrawn_reset",

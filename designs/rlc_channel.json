@@ -70,15 +70,15 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure_random",
+      "+test=backpressure_random +then=read_discarded_stray",
       "+test=llr_backpressure",
       "+test=config_ordering +then=back_to_back",
-      "+test=llr_lone_page",
+      "+test=llr_lone_page +then=read_withdrawn_reset",
       "+test=llr_page_gap +then=page_order",
       "+test=core_reset",
       "+test=channel_reset",
-      "+test=stray_data",
-      "+test=reset_phase",
+      "+test=stray_data +then=read_stray_waiting",
+      "+test=reset_phase +then=read_cancelled_stray",
       "+test=vectors",
       "+test=scan_bypass"
     ]

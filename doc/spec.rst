@@ -617,8 +617,9 @@ gave 6,046 flops, of which 6,026 went on the chains. The stage enables of
 section 6.1 add two flops, and the valid copies move from the arbiter to
 the links without changing the count, so the top synthesized to 6,048
 flops, 6,028 on the chains. The request acceptance register of section 7.1
-adds eight flops, which gives an estimated 6,036 on the chains, or 754 to
-755 a chain, within the 800-flop limit.
+adds eight flops, so the top now synthesizes to 6,056 flops, and its
+placement stitched 6,038 of them, 754 to 755 a chain, within the 800-flop
+limit.
 
 8. Clock tree plan
 ==================
@@ -1046,14 +1047,20 @@ Run                        Case
                            beats inside the reset, then with a stray beat after it
 ``read_cancelled_stray``   a core reset half a cycle after channel 5's read 0 is accepted,
                            the read cancelled, and a stray beat after the reset
+``read_discarded_stray``   channel 7's read 0 held on ``req_data`` through a channel reset
+                           and discarded at the last, second or third core edge before
+                           ``ch_rst_n7`` rises, each time followed by a stray beat after the
+                           crossing window and a range whose page must be flagged
 =========================  ================================================================
 
-The sign-off command takes at most twelve runs of a bench, so two of the
+The sign-off command takes at most twelve runs of a bench, so six of the
 entries in ``design.json`` run a second case after the first, named by
 ``+then``: ``back_to_back`` after ``config_ordering``, ``page_order``
 after ``llr_page_gap``, ``read_stray_waiting`` after ``stray_data``,
-``read_withdrawn_reset`` after ``llr_lone_page`` and ``read_cancelled_stray``
-after ``reset_phase``. A second case starts with a core reset of 20 cycles.
+``read_withdrawn_reset`` after ``llr_lone_page``, ``read_cancelled_stray``
+after ``reset_phase`` and ``read_discarded_stray`` after
+``backpressure_random``. A second case starts with a core reset of 20
+cycles.
 The runs ``llr_lone_page`` and ``llr_page_gap`` use
 erasure pages, which need no reads and leave the partition as soon as the
 START is answered. After every core reset the bench also checks that the

@@ -43,6 +43,8 @@ module finback_rlc_tb;
   localparam int RANGE_WAIT_LIMIT  = 20000;
   localparam int PHY_PAUSE_CYCLES  = 100;
   localparam int CANCELLED_LATENCY = 1000;
+  localparam int DISCARD_LEADS     = 3;
+  localparam int DISCARD_HOLD      = 24;
 
   // Event sources of the clock scheduler
   localparam int CORE    = CHANNELS;
@@ -271,6 +273,7 @@ module finback_rlc_tb;
   int          latency_low       = 8;
   int          latency_high      = 40;
   int          latency_fixed [CHANNELS];
+  bit          hold_reset_offers = 1'b0;
 
   // ==========================================================================
   // Flash sequencer state
@@ -878,7 +881,7 @@ module finback_rlc_tb;
       default:      req_ready = 1'b1;
     endcase
     channel = int'(req_data[63:61]);
-    if (req_valid && !ch_rst_n[channel]) req_ready = 1'b1;
+    if (req_valid && !ch_rst_n[channel] && !hold_reset_offers) req_ready = 1'b1;
 
     // Decoder ready
     case (llr_ready_mode)
@@ -2077,6 +2080,64 @@ module finback_rlc_tb;
       fail(5, $sformatf("%0d pages after the cancelled read, expected one", pages_started[5] - pages_before));
   endtask
 
+  // Channel 7's read 0 waits on req_data through a channel reset, and the
+  // controller takes and discards it at the last, second or third core edge
+  // before ch_rst_n7 rises. From the last edge the acceptance reaches the
+  // PHY side after that side has left its reset, so only the discard keeps
+  // it from arming a frame. A stray beat after the crossing window must then
+  // flag the next range's page instead of opening a frame.
+  task automatic run_read_discarded_stray();
+    int      rid;
+    int      pages_before;
+    int      dropped_before;
+    longint  deadline;
+    realtime rise;
+    restart_chained_run();
+    latency_fixed[7] = 8;
+    for (int lead = 1; lead <= DISCARD_LEADS && !finished; lead++) begin
+      // Read 0 held on req_data
+      pages_before = pages_started[7];
+      req_ready_mode    = READY_LOW;
+      hold_reset_offers = 1'b1;
+      void'(start_range(7, ERASURE));
+      wait_commands_sent();
+      wait_offer(7, 0);
+
+      // Taken in the reset's last cycles
+      hold_channel_resets(8'h80);
+      wait_cycles(DISCARD_HOLD);
+      if (!(offer_valid && int'(offer_data[63:61]) == 7))
+        fail(7, "read 0 no longer offered during the channel reset");
+      dropped_before = requests_dropped;
+      req_ready_mode = READY_ALWAYS;
+      rise = $realtime + (real'(lead) + real'(random_range(100, 900)) / 1000.0) * core_period;
+      wait_ns(rise - $realtime);
+      release_channel_resets(8'h80);
+      hold_reset_offers = 1'b0;
+      if (requests_dropped != dropped_before + 1)
+        fail(7, $sformatf("read 0 not taken during the reset, %0d edges before ch_rst_n7 rose", lead));
+
+      // The stray beat follows the erasure page, so its flag is due on the
+      // next range's page alone
+      deadline = cycle + RANGE_WAIT_LIMIT;
+      while (pages_done[7] == pages_before && cycle < deadline && !finished) @(posedge core_clk);
+      wait_cycles(20);
+      send_stray(7, 1);
+      wait_cycles(20);
+
+      // The next range
+      configure_channel(7);
+      void'(start_range(7, NORMAL));
+      wait_commands_sent();
+      rid = latest_range(7);
+      expect_page(rid, 1'b1);
+      finish_traffic(20000.0);
+      if (pages_started[7] != pages_before + 2)
+        fail(7, $sformatf("%0d pages after the discarded read 0, expected its erasure page and one more",
+                          pages_started[7] - pages_before));
+    end
+  endtask
+
   task automatic run_reset_phase();
     int      choice;
     int      channel;
@@ -2289,6 +2350,7 @@ module finback_rlc_tb;
       "read_stray_waiting":   run_read_stray_waiting();
       "read_withdrawn_reset": run_read_withdrawn_reset();
       "read_cancelled_stray": run_read_cancelled_stray();
+      "read_discarded_stray": run_read_discarded_stray();
       "reset_phase":          run_reset_phase();
       "vectors":              run_vectors();
       "scan_bypass":          run_scan_bypass();
