@@ -80,6 +80,29 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin 8 -max_buffer_percent 15
+
+# repair_timing can stop short of an endpoint (RSZ-0064: run W11 left the
+# stray toggle's synchronizer first stage at -7.6 ps, -11.0 ps at sign-off).
+# Each endpoint still under the margin gets a buffer at its pin, for at most
+# three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  set short [find_timing_paths -path_delay min -slack_max 8 -group_path_count 100 -endpoint_path_count 1]
+  if {[llength $short] == 0} {
+    break
+  }
+  set index 0
+  foreach path $short {
+    set pin  [get_property $path endpoint]
+    set name eco_hold_${round}_$index
+    if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+                  -buffer_name $name -net_name ${name}_net} message]} {
+      puts "eco: no buffer at [get_full_name $pin]: $message"
+    }
+    incr index
+  }
+  puts "eco: round $round buffered [llength $short] endpoints under 8 ps"
+}
+report_worst_slack -min -digits 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
