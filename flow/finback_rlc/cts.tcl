@@ -585,7 +585,10 @@ set_case_analysis 0 $scan_inputs
 # ============================================================================
 
 restore_fences $fences
-detailed_placement -max_displacement {60 60}
+if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+  write_db $build/5_cts_unplaced.odb
+  error $message
+}
 check_placement -verbose
 estimate_parasitics -placement
 

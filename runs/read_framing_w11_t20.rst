@@ -1,0 +1,116 @@
+=====================================================================
+Read framing mend: partition run W11, placement trial P20, top run T20
+=====================================================================
+
+Commit ``4a29d92`` changes the RTL of both levels. The PHY side now arms a
+frame from a pulse that the top registers when a request is accepted on
+``req_data`` (new partition input ``req_accepted``), and disarms an
+unstarted frame when it leaves the core reset. Both levels were rebuilt
+from synthesis on a replaced machine (empty build folder), at the
+makefile's thread counts.
+
+Testbench
+=========
+
+The three new tests were run on the commit before the mend, where each
+failed, and on the mended RTL, where each passed. The whole bench passed
+on the mend (24 of 24 items, 12 runs, ``bench_cycles`` 44,618, as
+before).
+
+======================  ==========================================================  ==========
+Test                    Result before the mend                                      After
+======================  ==========================================================  ==========
+read_stray_waiting      read 1 of tag 212 offered while read 0 was outstanding,     pass
+                        then 7 beats with 59 to 72 of 128 LLRs wrong
+read_withdrawn_reset    tag 130 released no page within 20,000 cycles (hang)        pass
+read_cancelled_stray    tag 162 released no page within 20,000 cycles (hang)        pass
+======================  ==========================================================  ==========
+
+Placement trial P20: the top on the placed partition's views
+============================================================
+
+The CI flow places the top on views written from the placed partition.
+On the new netlist its global placement diverged (GPL-0305) after 3,560
+iterations, with the region of link box 0 held at 0.11 overflow while the
+routability inflation reached 52%. The eight request acceptance flops
+were the only unfenced new cells, standing between the north band, where
+their inputs come from, and the link boxes. Fenced into the north band
+(commit ``af48b3b``), the placement converged: setup -63.2 ps at SS with
+ideal clocks (``llr_tready`` into link 7's ready, a path that the later
+stages repair), 27,715 standard cells, 6,038 flops on 8 chains of 754 to
+755. The floorplan check and the scan shift simulation of those chains
+passed (11,396 bits compared).
+
+Partition run W11: the mended RTL from synthesis
+================================================
+
+``make views-channel`` on commit ``875fb82`` ran the partition from
+synthesis to its hand-off views. The detailed route took 61 minutes to no
+violation and the ECO's route (every signal wire released along its kept
+guide) four iterations to none; both shared the machine with a stray
+detailed route of an earlier probe for most of that time. The stages'
+own reports (SS setup, func unless named) are below, with trial W9b (the
+previous RTL on the same flow) beside them.
+
+=====================  ======================  ======================
+Figure                 Run W11                 Trial W9b
+=====================  ======================  ======================
+Global route setup     +5.8 ps                 +19.0 ps (trial W9)
+Routed setup           +20.3 ps                +31.2 ps (trial W9)
+Final setup            +21.0 ps                +26.3 ps
+Final hold, FF         +7.0 ps                 +6.8 ps
+Cell area              3,585.8 um2             3,585.6 um2
+Hold buffers           4.20% of cell area      4.57%
+Utilization            63.2%                   63.3%
+=====================  ======================  ======================
+
+``signoff run signoff/rlc_channel.toml -j 6 --record`` on this layout
+failed slack with one endpoint: shift hold at FF -11.0 ps, from
+``u_rx_path.u_phy_rx.stray_toggle`` to ``u_rx_path.u_stray_sync.first_stage``
+(the ch_clk tree reaches the toggle at 55 ps, the core_clk tree the
+synchronizer at 150 ps, both from scan_clk in shift). The ECO's
+``repair_timing -hold`` had left that endpoint at -7.6 ps with RSZ-0064.
+The run was stopped after its first fourteen checks (all passed but
+slack) so that the fix could use the cores, and nothing was recorded.
+Commit ``ed2746b`` makes the ECO buffer every endpoint still under its
+8 ps margin after the repair, for at most three rounds.
+
+Top run T20: placed on run W11's views, stopped at the tree stage
+=================================================================
+
+``make route-top`` on commit ``ed2746b``'s top flow (the top's files as
+of commit ``af48b3b``) ran on run W11's views at 8 threads. Placement
+converged this time with the final views (GPL-0305 did not recur):
+27,660 standard cells, 4,237.0 um2, setup -64.2 ps (TNS -3.21 ns) and hold
+-19.7 ps with ideal clocks.
+
+The tree stage's design repair (40% slew margin on placement estimates)
+inserted 1,629 buffers in 1,289 nets, against 7,130 in run T19 on the old
+partition views, as trial W9's probe predicted. Setup repair after the tree
+ended at -107.7 ps (run T19: -80.6 ps at this stage) and hold repair
+inserted 1,044 buffers. Legalization then stopped with DPL-0017 on
+``u_llr_link3/_515_``, an AO21x2 of link 3 in the leftmost site column of
+its fence box, at the mouth of the column gap where the rows are cut to a
+10 um segment. The stage was run again in a scratch copy, which saved the
+database before legalization, and the failure repeated exactly.
+
+=================================================  ==============
+Legalization of that database                      Result
+=================================================  ==============
+as in the flow (60 um)                             DPL-0017
+without a displacement limit, or at 120 um         DPL-0017
+the straddling clock load moved out of the fence   DPL-0017
+the cell moved one row up                          DPL-0017 on the cell above
+fence box widened by 0.54 um to the left           DPL-0016
+fences restored with their own members only        DPL-0017
+only link 3's fence in place                       DPL-0017
+every fence but link 3's in place                  legal
+no fence                                           legal
+=================================================  ==============
+
+So the failure lies in link 3's fence and its surroundings at the gap
+mouth, where fixed SRAM clock tap buffers (BUFx24) and edge tap cells
+straddle the fence's edge. Its cause was not found in this session, and
+no top stage after the tree has run on the current RTL. The flow now
+writes the database before legalization when the tree stage's
+legalization fails (``5_cts_unplaced.odb``).
