@@ -109,7 +109,7 @@ T17b    finback_rlc  ``0cc2681``  sign-off   --           --        --          
 X8      both         ``0cc2681``  flat       -119.6       -4.54     -85.4 (sh)   --      --           skew 116.3 ps, insertion 514.7 ps, pins 250.7 ps
 T18     finback_rlc  ``1f69e52``  global rt  -142.4       -27.3     +6.5 (ff)    --      --           scaled parasitics; stopped (also ``059b7f3``)
 T18b    finback_rlc  trial files  global rt  -23.7        -0.60     +6.9 (ff)    --      --           83 long-wire buffers; skew 92.5 ps; not routed
-W9      rlc_channel  trial files  ECO        +28.7        0         +7.5 (ff)    --      751 (router) BUFx6f outputs; 3,562.3 um2; not signed off
+W9      rlc_channel  trial files  ECO        +28.7        0         +7.5 (ff)    --      751 router   BUFx6f outputs; 3,562.3 um2; not signed off
 C23     both         ``8af4fe2``  placement  --           --        --           --      --           12 of 12 passed, on this session's flow changes
 T19     finback_rlc  ``f3b07c8``  tree       -80.6        -10.02    +6.1 (ff)    --      --           7,130 slew buffers at a 40% margin, 37,467 cells
 T19     finback_rlc  ``f3b07c8``  global rt  +8.4         0         +6.9 (ff)    0       --           skew 88.3 ps, pins 222.4 ps; shift -108.5 ps (probe)
@@ -119,6 +119,15 @@ W9b     rlc_channel  ``e7fe519``  ECO        +26.3        0         +6.8 (ff)   
 W10     rlc_channel  ``e7fe519``  sign-off   +23.3        0         +4.3         --      0 (deck)     W9b's layout; PASS, 27 passed, recorded
 C24     both         ``b6cd417``  placement  --           --        --           --      --           12 of 12 passed, on the partition and shift-stage changes
 C25     both         ``0404b19``  placement  --           --        --           --      --           12 of 12 passed, after the global-routing proc refactor
+P20     finback_rlc  ``af48b3b``  placement  -63.2        -0.27     +9.8         --      --           framing mend on placed-partition views; diverged unfenced
+W11     rlc_channel  ``4a29d92``  final      +21.0        0         +7.0 (ff)    --      0 (router)   framing mend from synthesis; 3,585.8 um2
+W11     rlc_channel  ``4a29d92``  sign-off   --           --        -11.0 (sh)   --      --           stopped after 14 checks; slack failed at FF shift
+T20     finback_rlc  ``875fb82``  placement  -64.2        -3.21     -19.7        --      --           on W11's views, 27,660 cells, 4,237.0 um2
+T20     finback_rlc  ``875fb82``  tree       -107.7       --        --           --      --           1,629 slew buffers; DPL-0017 in link box 3, stopped
+M3      finback_rlc  ``875fb82``  mutants    --           --        --           --      --           28 of 30 and 17 of 20 caught, with read_discarded_stray
+W11b    rlc_channel  ``ed2746b``  final      +22.1        0         +6.6 (ff)    --      0 (router)   ECO buffers the endpoints repair left; 3,586.0 um2
+W11b    rlc_channel  ``ed2746b``  sign-off   +25.7        0         +4.2         --      0 (deck)     PASS, 27 passed, recorded; 3.09 mW
+C26     both         ``1a7cf73``  placement  --           --        --           --      --           12 of 12 passed, the framing mend at both levels
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -158,4 +167,6 @@ ECO, flat timing and the repair trials after it in ``top_route_t17.rst``
 (T17, C21, C22, T17a, T17b, X8, T18, T18b, C23), and the partition
 with stronger output drivers in ``channel_outputs_w9.rst`` (W9, W9b, W10),
 and the slew repair at the tree stage with the shift-mode hold stage in
-``top_route_t19.rst`` (T19, T19s). The ``(sh)`` mark is shift mode.
+``top_route_t19.rst`` (T19, T19s), and the read framing mend with its
+partition and top runs in ``read_framing_w11_t20.rst`` (P20, W11, T20, M3,
+W11b, C26). The ``(sh)`` mark is shift mode.

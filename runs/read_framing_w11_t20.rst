@@ -1,6 +1,6 @@
-=====================================================================
-Read framing mend: partition run W11, placement trial P20, top run T20
-=====================================================================
+======================================================================
+Read framing mend: partition runs W11 and W11b, trial P20, top run T20
+======================================================================
 
 Commit ``4a29d92`` changes the RTL of both levels. The PHY side now arms a
 frame from a pulse that the top registers when a request is accepted on
@@ -44,7 +44,7 @@ passed (11,396 bits compared).
 Partition run W11: the mended RTL from synthesis
 ================================================
 
-``make views-channel`` on commit ``875fb82`` ran the partition from
+``make views-channel`` on commit ``4a29d92`` ran the partition from
 synthesis to its hand-off views. The detailed route took 61 minutes to no
 violation and the ECO's route (every signal wire released along its kept
 guide) four iterations to none; both shared the machine with a stray
@@ -75,11 +75,53 @@ slack) so that the fix could use the cores, and nothing was recorded.
 Commit ``ed2746b`` makes the ECO buffer every endpoint still under its
 8 ps margin after the repair, for at most three rounds.
 
+Partition run W11b: the ECO's extra rounds, and sign-off
+========================================================
+
+``make views-channel`` on commit ``ed2746b``'s files ran the ECO and the
+later stages again on run W11's routed database (the earlier stages'
+inputs were unchanged), at the makefile's thread counts. After
+``repair_timing`` the rounds buffered 2 endpoints and then 1, and the
+stage's worst shift hold read +8.0 ps. The router ended with no violation
+after 10,361, 1,355, 974, then 1 for three iterations, in about 50
+minutes. The final stage read setup +22.1 ps at SS and hold +6.6 ps at FF
+(func), 26,775 cells, 3,586.0 um2, 4.20% hold buffers.
+
+``signoff run signoff/rlc_channel.toml -j 6 --record`` on that build gave
+SIGNOFF PASS with 27 checks passed (frozen, macros, antenna, rebuilt,
+levels, faults and record not applicable), in 55 minutes:
+
+=====================  ======================  ======================
+Figure                 Run W11b                Run W10 (previous RTL)
+=====================  ======================  ======================
+Setup slack            +25.7 ps                +23.3 ps
+Hold slack             +4.2 ps                 +4.3 ps
+Cell area              3,586 um2               3,585.6 um2
+Power                  3.09 mW                 3.11 mW
+Mutants, all           28 of 30                --
+Mutants, control       19 of 20 (one hung)     --
+=====================  ======================  ======================
+
+Its mutants check names three survivors. Two were proven equivalent on
+the previous RTL (the FIFO's write clear in ``write_ready`` and the
+channel reset in the buffer controller's issue logic). The third is new:
+``core_reset_leaving`` in ``rlc_phy_rx`` with its ``!core_reset`` stuck
+at 1, which clears an armed frame all through a core reset, so a first
+beat inside the reset is dropped as a stray instead of starting a
+discarded frame. No test for it has landed yet. The figures in
+``signoff.csv`` are this run's.
+
+CI run C26 passed 12 of 12 on commit ``1a7cf73``.
+
+Not run on the current RTL: the top beyond its tree stage, flat timing,
+the top's views, the routed scan shift simulation and the mutant proofs
+(their harnesses still name the removed ``read_outstanding``).
+
 Top run T20: placed on run W11's views, stopped at the tree stage
 =================================================================
 
-``make route-top`` on commit ``ed2746b``'s top flow (the top's files as
-of commit ``af48b3b``) ran on run W11's views at 8 threads. Placement
+``make route-top`` on commit ``875fb82`` (the top's flow of commit
+``af48b3b``) ran on run W11's views at 8 threads. Placement
 converged this time with the final views (GPL-0305 did not recur):
 27,660 standard cells, 4,237.0 um2, setup -64.2 ps (TNS -3.21 ns) and hold
 -19.7 ps with ideal clocks.

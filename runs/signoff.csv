@@ -16,16 +16,16 @@ finback_rlc,timed_endpoints,39737
 finback_rlc,wire_length_um,1.66348e+06
 rlc_channel,bench_cycles,44618
 rlc_channel,bench_release_cycles,256
-rlc_channel,cell_area_um2,3585.6
-rlc_channel,core_area_um2,5667.54
-rlc_channel,die_area_um2,6004.63
+rlc_channel,cell_area_um2,3586.04
+rlc_channel,core_area_um2,5672.55
+rlc_channel,die_area_um2,6009.76
 rlc_channel,excepted_endpoints,288
 rlc_channel,exceptions,14
-rlc_channel,hold_slack_ns,0.00433
+rlc_channel,hold_slack_ns,0.004186
 rlc_channel,max_delays_ns,0.888888
 rlc_channel,period_ns,0.888888
-rlc_channel,power_mw,3.11166
-rlc_channel,setup_slack_ns,0.023303
-rlc_channel,synth_cells,24031
-rlc_channel,timed_endpoints,17740
-rlc_channel,wire_length_um,166010
+rlc_channel,power_mw,3.09049
+rlc_channel,setup_slack_ns,0.02571
+rlc_channel,synth_cells,24087
+rlc_channel,timed_endpoints,17732
+rlc_channel,wire_length_um,165549

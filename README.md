@@ -9,29 +9,53 @@ AXI4-Stream port. It is built in the ASAP7 kit at a 1.125 GHz core clock as a
 top level `finback_rlc`, holding sixteen SRAMs and eight copies of the hardened
 channel partition `rlc_channel`.
 
-![Placed top level (run T6): partitions (lower row) and SRAMs in dark grey, read registers in red and olive, LLR links in pink and request slices in dark red in the link boxes above the channels, LLR arbiter in brown, request arbiter in navy, command decoder in orange](doc/images/finback_rlc_place.png)
+![Placed top level of the current RTL (run T20, on run W11's partition views): partitions (lower row) and SRAMs in dark grey, read registers in red and olive, LLR links in pink and request slices in dark red in the link boxes above the channels, LLR arbiter in brown, request arbiter in navy, command decoder in orange](doc/images/finback_rlc_place.png)
 
-The routed top of the current RTL (run T17a, routing layers from its GDS, layout of commit `0cc2681`, merged with commit `1b7ad07`'s recipe):
+The routed top of the previous RTL (run T17a, routing layers from its GDS, layout of commit `0cc2681`, merged with commit `1b7ad07`'s recipe):
 
 ![Routed top level (run T17a) from its GDS, routing layers only](doc/images/finback_rlc_route.png)
 
-The partition as placed (run T2, cells coloured by module) and as routed
-after its ECO (run E1, routing layers M1 to M6 from its GDS):
+The partition of the current RTL as placed (run W11b, cells coloured by
+module) and as routed after its ECO (run W11b, routing layers M1 to M6
+from its GDS):
 <img src="doc/images/rlc_channel_place.png" width="200" alt="Placed rlc_channel">
 <img src="doc/images/rlc_channel_route.png" width="200" alt="Routed rlc_channel">
 
 ## Status
 
-The design is **not signed off**. The channel partition gives SIGNOFF PASS
-on the current RTL of both levels: with its BUFx6f output drivers in run
-W10 (commit `e7fe519`, 27 checks, figures recorded), and before that change
-in runs W7b (`a0d3ad5`) and W8 (`bf433ec`). The top is the open level. Its first whole sign-off on the current
-RTL, run T17a (routed layout of run T17, commit `0cc2681`, no ECO; records
-committed at `ac8bc10`), is SIGNOFF FAIL with 20 checks passed. The figures
-in this README name their run and commit; the records are in `runs/`.
+The design is **not signed off**. The RTL of both levels changed at commit
+`4a29d92`: the PHY side now arms a read's frame from the request's
+acceptance on `req_data` (new partition input `req_accepted`) and
+disarms an unstarted frame when it leaves the core reset, which mends a
+stray beat framing or discarding the next read (`runs/read_framing_w11_t20.rst`).
+Every layout made before that commit is of the previous RTL.
 
-Where the top stands (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
-- Passing now on the routed top: clocks, routing, gatesim (24 runs), equiv,
+On the current RTL (commit `ed2746b` and later):
+- Partition: SIGNOFF PASS, 27 checks (run W11b, commit `ed2746b`,
+  figures recorded in `runs/signoff.csv`): setup +25.7 ps, hold +4.2 ps,
+  3,586 um2 of cells, 3.09 mW. Run W11 on the same RTL had failed only
+  slack (shift hold -11.0 ps at FF into a synchronizer's first stage,
+  left by the ECO's hold repair), and the ECO now buffers every endpoint
+  that repair leaves under its margin.
+- Top: placed on run W11's views (run T20; placement converged once the
+  eight acceptance flops were fenced into the north band, commit
+  `af48b3b`). Its tree stage stopped in legalization with DPL-0017 in
+  link box 3's fence at a column-gap mouth; the cause was not found, so
+  no top of the current RTL is routed or signed off.
+- Function: the bench passes (24 of 24 items) with four new framing
+  tests, each seen to fail on the RTL before the mend (three) or on the
+  mutant it was written for (one); coverage and mutants pass at the top
+  (28 of 30, 17 of 20) and at the partition (28 of 30, 19 of 20, run
+  W11b). Open: the partition's draw has a new survivor, the reset-leaving
+  pulse of the PHY side's framing stuck high (`rlc_phy_rx`), whose test
+  has not landed; the mutant proofs' harnesses name the removed
+  `read_outstanding` and have not been brought to the new ports in the
+  tree, so `make mutant-proofs` has no passing run on the current RTL.
+
+The top on the previous RTL, kept for what it showed.
+
+Where the top stood (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
+- Passing on that routed top: clocks, routing, gatesim (24 runs), equiv,
   rtl, macros, power (56.4 mW), crossings, mutants, and ir: static drop
   1.48% on VDD and 1.27% on VSS (2.5% allowed) with the feed points
   regenerated from the grid (run T17b); lvs passes but for its `tool:`
@@ -86,17 +110,16 @@ Closed:
 - the specification, interface specification, design review (33 rows)
   and reference and cycle models, with vectors that a bench run checks;
 - the RTL of both levels, frozen at `f1582ea` with the changes listed in
-  the specification, section 14; bench (24 of 24 items), coverage (100% of
-  lines and branches) and mutants (partition 29 of 30, top 28 of 30) pass,
-  and every surviving mutant is proven equivalent by `make mutant-proofs`,
-  top mutant 94 on a harness of its own with the release pipeline's
-  invariants (run M2);
-- the partition: routed to GDS with its shift-mode hold ECO and hand-off
-  views through `make views-channel`, and its whole sign-off run SIGNOFF
-  PASS in both modes at SS, TT and FF (run W7b; its thinnest margin is
-  shift hold at FF, +4.2 ps), insertion 216 ps from its pin, static drop
-  0.37% (0.5% allowed);
-- CI: 12 of 12 on `0404b19` (run C25), and on `b6cd417` (run C24), after the partition's output drivers and ECO release and the top's tree-stage repair and shift-mode hold stage;
+  the specification, section 14, the last being the read framing mend
+  (`4a29d92`); bench (24 of 24 items) and coverage (100% of lines and
+  branches) pass, and mutants pass at both levels (partition 28 of 30 and
+  19 of 20, run W11b; top 28 of 30 and 17 of 20, run M3);
+- the partition on the current RTL: routed to GDS with its shift-mode hold
+  ECO and hand-off views through `make views-channel`, and its whole
+  sign-off SIGNOFF PASS in both modes at SS, TT and FF (run W11b, commit
+  `ed2746b`, 27 checks, figures recorded): setup +25.7 ps, hold +4.2 ps
+  (its thinnest margin), 3,586 um2 of cells, 3.09 mW;
+- CI: 12 of 12 on `1a7cf73` (run C26), the current RTL with the partition's ECO rounds and the fenced acceptance flops;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
@@ -134,15 +157,15 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL of both levels, BUFx6f outputs | W10, `e7fe519` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T17a/T17b, `0cc2681` layout |
-| core_clk setup, partition (sign-off) | WNS >= 0 | +23.3 ps SS (+22.3 ps before the output drivers changed) | W10, `e7fe519`; W6b |
-| Hold, partition (sign-off) | >= 0 | +4.3 ps, worst of both modes (W6b: func +6.3 ps, shift +4.2 ps at FF) | W10, `e7fe519`; W6b |
-| core_clk setup, top | WNS >= 0 | -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate) | T17a, `0cc2681` |
-| Hold, top | >= 0 | routed, no ECO: func passes at SS, TT and FF; shift -64.5 / -40.6 / -36.8 ps | T17a, `0cc2681` |
-| Flat setup / hold, both levels | >= 0 | setup -119.6 ps func SS; hold +3.5 ps func FF, -85.4 ps shift SS (routed top, no ECO) | X8 on T17a, `0cc2681` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed (tree stage stopped, DPL-0017); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T20, `875fb82`; T17a/T17b, `0cc2681` layout |
+| core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
+| Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
+| core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: -107.7 ps after the tree's repair, before legalization stopped | T17a, `0cc2681`; T20 |
+| Hold, top | >= 0 | previous RTL, routed, no ECO: func passes at SS, TT and FF; shift -64.5 / -40.6 / -36.8 ps | T17a, `0cc2681` |
+| Flat setup / hold, both levels | >= 0 | previous RTL: setup -119.6 ps func SS; hold +3.5 ps func FF, -85.4 ps shift SS (routed top, no ECO) | X8 on T17a, `0cc2681` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
-| Partition outline | 1.5:1, die area 5,940 to 6,070 um2 | 63.18 x 95.04 um (1.504), 6,004.63 um2 | P1, `25901f4`; W6b, `612d046` |
+| Partition outline | 1.5:1, die area 5,940 to 6,070 um2 | 63.234 x 95.04 um (1.503), 6,009.76 um2 (the width follows the synthesized cell area; 63.18 um on the previous RTL) | W11b, `ed2746b` |
 | Top outline | die area at most 138,000 um2 | 617.49 x 221.40 um, 136,712 um2 | T7b, `2ab92ad` |
 | Starting utilization | 57% | 56.9% (62.3% after routing and the ECO) | T2, W4 |
 | M6 tracks left to the top | at least a third | 82.6% free after routing | E1, `6890449` |
@@ -150,13 +173,13 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Top layers | signals to M7, M8 and M9 power | routed on M1 to M6 (no wire on M7), no router violation after 21 iterations; drc open | T17, `0cc2681` |
 | Channels between partitions and macros | <= 12 um | 12.000 um widest | T4, `81f95f4` |
 | Scan chains, partition | 8, <= 800 flops | 7 x 514-515 core_clk, 312 ch_clk; shift simulation of the routed netlist passes | W4, `6890449` |
-| Scan chains, top | 8, <= 800 flops | 6,030 flops in 8 chains (753 to 754 a chain, placed); shift simulation of both routed netlists passed on run T7's 8 x 683-684 | T9, `dc54055`; T7, `eb7514b` |
+| Scan chains, top | 8, <= 800 flops | 6,038 flops in 8 chains (754 to 755 a chain, placed, current RTL); shift simulation of both placed netlists passes in CI; of both routed netlists passed on run T7's 8 x 683-684 | P20, C26; T7, `eb7514b` |
 | SLVT share | <= 25% of instances | partition 19.2%, top 0%, total 16.8% (run T16's top adds 5 SLVT cells, the clock multiplexer's gate and the partition trunk; the share is not counted again yet) | T7, `eb7514b` |
 | Partition cells at first synthesis | about 25,000 | 23,649 (depth 3) | S1, `cd2371a` |
 | Top cells at first synthesis | about 17,000 | 18,670 | S1, `cd2371a` |
 | Instances as placed, both levels | about 217,000 | 244,860 (8 x 26,815 of W8, 30,340 of T17 at its global route); missed | T17, `0cc2681` |
-| Mutants caught, partition | >= 85%, control >= 70% | 96.7%, control 95% | M2, `3a37906` |
-| Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 17 of 20 | M2, `1d9302e` |
+| Mutants caught, partition | >= 85%, control >= 70% | 28 of 30, control 19 of 20 (current RTL) | W11b, `ed2746b` |
+| Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 17 of 20 (current RTL, with `read_discarded_stray`) | M3, `875fb82` |
 | Coverage, lines and branches | >= 90% | 100% / 100% (partition); passes at the top in CI | W4, C3 |
 | core_clk skew / insertion, flat | 100 ps / 600 ps | 116.3 ps (missed) / 514.7 ps | X8 on T17a, `0cc2681` |
 | core_clk to the partition pins | 270 ps | 250.7 ps flat | X8 on T17a, `0cc2681` |
@@ -229,7 +252,7 @@ ends with `ci: N passed, N failed`.
 
 `make views-channel` and `make views-top` write the views of each level
 into its `handoff` folder, as listed below. `make views-channel` made the
-partition's views in run W5. Both targets, with the SDC written as described
+partition's views in run W5 and, on the current RTL, in run W11b. Both targets, with the SDC written as described
 below, were run on the routed top of run T7 and the partition under it
 (run W5), with make told to take those routed databases as they are. No top
 built on the current RTL has its views yet.
