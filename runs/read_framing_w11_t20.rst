@@ -148,11 +148,16 @@ fences restored with their own members only        DPL-0017
 only link 3's fence in place                       DPL-0017
 every fence but link 3's in place                  legal
 no fence                                           legal
+link 3's 37 cells left of the mouth moved 30 um    legal
 =================================================  ==============
 
-So the failure lies in link 3's fence and its surroundings at the gap
-mouth, where fixed SRAM clock tap buffers (BUFx24) and edge tap cells
-straddle the fence's edge. Its cause was not found in this session, and
+So the failure lies in link 3's fence at the gap mouth. Its lowest rows
+have no sites from x 285.01 to 303.91 um, so they hold a separate 5 um
+segment (x 279.85 to 285.01 um) beside the main part of the box, bounded
+by edge tap cells and partly taken by a fixed SRAM clock tap
+buffer (BUFx24) that the tree stage adds. The same 37 link cells stood in
+that segment after placement, where legalization passed; with them moved
+into the main part of the box, the tree stage's legalization passes. Its cause was not found in this session, and
 no top stage after the tree has run on the current RTL. The flow now
 writes the database before legalization when the tree stage's
 legalization fails (``5_cts_unplaced.odb``).
