@@ -123,7 +123,7 @@ P20     finback_rlc  ``af48b3b``  placement  -63.2        -0.27     +9.8        
 W11     rlc_channel  ``4a29d92``  final      +21.0        0         +7.0 (ff)    --      0 (router)   framing mend from synthesis; 3,585.8 um2
 W11     rlc_channel  ``4a29d92``  sign-off   --           --        -11.0 (sh)   --      --           stopped after 14 checks; slack failed at FF shift
 T20     finback_rlc  ``875fb82``  placement  -64.2        -3.21     -19.7        --      --           on W11's views, 27,660 cells, 4,237.0 um2
-T20     finback_rlc  ``875fb82``  tree       -107.7       --        --           --      --           1,629 slew buffers; DPL-0017 in link box 3, stopped
+T20     finback_rlc  ``875fb82``  tree       -107.7       --        --           --      --           1,629 slew buffers; DPL-0017, cell outside its fence
 M3      finback_rlc  ``875fb82``  mutants    --           --        --           --      --           28 of 30 and 17 of 20 caught, with read_discarded_stray
 W11b    rlc_channel  ``ed2746b``  final      +22.1        0         +6.6 (ff)    --      0 (router)   ECO buffers the endpoints repair left; 3,586.0 um2
 W11b    rlc_channel  ``ed2746b``  sign-off   +25.7        0         +4.2         --      0 (deck)     PASS, 27 passed, recorded; 3.09 mW

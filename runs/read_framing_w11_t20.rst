@@ -151,13 +151,19 @@ no fence                                           legal
 link 3's 37 cells left of the mouth moved 30 um    legal
 =================================================  ==============
 
-So the failure lies in link 3's fence at the gap mouth. Its lowest rows
-have no sites from x 285.01 to 303.91 um, so they hold a separate 5 um
-segment (x 279.85 to 285.01 um) beside the main part of the box, bounded
-by edge tap cells and partly taken by a fixed SRAM clock tap
-buffer (BUFx24) that the tree stage adds. The same 37 link cells stood in
-that segment after placement, where legalization passed; with them moved
-into the main part of the box, the tree stage's legalization passes. Its cause was not found in this session, and
-no top stage after the tree has run on the current RTL. The flow now
-writes the database before legalization when the tree stage's
-legalization fails (``5_cts_unplaced.odb``).
+The legalizer's own debug output on that database gave the cause. Link
+3's cell ``u_llr_link3/_532_`` stood at x 279.666 um, 0.18 um left of its
+fence box, where the tree stage's repair had left it while the fences were
+lifted. The legalizer's search for a group member starts at the cell and
+found nothing from outside the region, so it dropped the whole group to
+its brick fallback, which searches from the box's nearest corner and
+stopped there on ``_515_`` with DPL-0017. The cells near that corner only
+made the fallback fail; that is why moving them helped.
+
+Commit ``4f57991`` makes ``restore_fences`` move every member that lies
+outside its box to the nearest point inside it. On the saved database
+that moved 13 members back, and legalization passed with
+``check_placement`` clean. The flow also writes the database before
+legalization when the tree stage's legalization fails
+(``5_cts_unplaced.odb``). Run T21, the top from placement on run W11b's
+views with this fix, was started as these records were written.

@@ -39,9 +39,11 @@ On the current RTL (commit `ed2746b` and later):
   that repair leaves under its margin.
 - Top: placed on run W11's views (run T20; placement converged once the
   eight acceptance flops were fenced into the north band, commit
-  `af48b3b`). Its tree stage stopped in legalization with DPL-0017 in
-  link box 3's fence at a column-gap mouth; the cause was not found, so
-  no top of the current RTL is routed or signed off.
+  `af48b3b`). Its tree stage stopped in legalization with DPL-0017: a
+  link 3 cell that repair had left 0.18 um outside its fence box. The
+  fences now take such members back inside before legalization (commit
+  `4f57991`, checked on the saved database only). No top of the current
+  RTL is routed or signed off.
 - Function: the bench passes (24 of 24 items) with four new framing
   tests, each seen to fail on the RTL before the mend (three) or on the
   mutant it was written for (one); coverage and mutants pass at the top
