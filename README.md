@@ -121,7 +121,7 @@ Closed:
   sign-off SIGNOFF PASS in both modes at SS, TT and FF (run W11b, commit
   `ed2746b`, 27 checks, figures recorded): setup +25.7 ps, hold +4.2 ps
   (its thinnest margin), 3,586 um2 of cells, 3.09 mW;
-- CI: 12 of 12 on `1a7cf73` (run C26), the current RTL with the partition's ECO rounds and the fenced acceptance flops;
+- CI: 12 of 12 on `1a7cf73` (run C26), the current RTL with the partition's ECO rounds and the fenced acceptance flops; commit `4f57991` changes the top's fences after it, and its CI run (C27) had not ended when this was written;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
