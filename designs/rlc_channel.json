@@ -79,7 +79,7 @@
       "+test=channel_reset",
       "+test=stray_data +then=read_stray_waiting",
       "+test=reset_phase +then=read_cancelled_stray",
-      "+test=vectors",
+      "+test=vectors +then=read_started_reset",
       "+test=scan_bypass"
     ]
   },

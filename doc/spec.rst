@@ -1051,16 +1051,19 @@ Run                        Case
                            and discarded at the last, second or third core edge before
                            ``ch_rst_n7`` rises, each time followed by a stray beat after the
                            crossing window and a range whose page must be flagged
+``read_started_reset``     channel 0's read 0 accepted three cycles before a core reset, its
+                           first beat about 40 ns into the reset and the rest after it at full
+                           rate, then a range whose page must be normal with the flag clear
 =========================  ================================================================
 
-The sign-off command takes at most twelve runs of a bench, so six of the
+The sign-off command takes at most twelve runs of a bench, so seven of the
 entries in ``design.json`` run a second case after the first, named by
 ``+then``: ``back_to_back`` after ``config_ordering``, ``page_order``
 after ``llr_page_gap``, ``read_stray_waiting`` after ``stray_data``,
 ``read_withdrawn_reset`` after ``llr_lone_page``, ``read_cancelled_stray``
-after ``reset_phase`` and ``read_discarded_stray`` after
-``backpressure_random``. A second case starts with a core reset of 20
-cycles.
+after ``reset_phase``, ``read_discarded_stray`` after
+``backpressure_random`` and ``read_started_reset`` after ``vectors``. A
+second case starts with a core reset of 20 cycles.
 The runs ``llr_lone_page`` and ``llr_page_gap`` use
 erasure pages, which need no reads and leave the partition as soon as the
 START is answered. After every core reset the bench also checks that the

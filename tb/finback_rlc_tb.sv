@@ -45,6 +45,8 @@ module finback_rlc_tb;
   localparam int CANCELLED_LATENCY = 1000;
   localparam int DISCARD_LEADS     = 3;
   localparam int DISCARD_HOLD      = 24;
+  localparam int STARTED_LATENCY   = 24;
+  localparam int STARTED_HOLD      = 64;
 
   // Event sources of the clock scheduler
   localparam int CORE    = CHANNELS;
@@ -2138,6 +2140,59 @@ module finback_rlc_tb;
     end
   endtask
 
+  // Channel 0's read 0 is accepted three cycles before core_rst_n falls, and
+  // its first beat arrives about 40 ns into the reset, long after the PHY
+  // side sees it. The sequencer delivers the read in full, and the PHY side
+  // must discard all 1,024 beats, those after the reset too, so the next
+  // range's page is normal and its error flag clear.
+  task automatic run_read_started_reset();
+    int      rid;
+    int      accepted;
+    int      pages_before;
+    realtime first_beat;
+    restart_chained_run();
+    pages_before = pages_started[0];
+
+    // Read 0 accepted ahead of the reset
+    latency_fixed[0] = STARTED_LATENCY;
+    accepted = requests_seen[0];
+    void'(start_range(0));
+    wait_offer(0, 0);
+    while (requests_seen[0] == accepted && !finished) @(posedge core_clk);
+    wait_cycles(3);
+
+    // First beat inside the reset
+    fork
+      core_reset_now(STARTED_HOLD);
+      begin
+        wait (core_rst_n == 1'b0);
+        while (!(seq_busy[0] && seq_beat[0] > 0) && !core_rst_n && !finished) @(posedge core_clk);
+        first_beat = $realtime;
+        if (core_rst_n || first_beat < core_fall_time + RESET_SLACK)
+          fail(0, $sformatf("first beat of read 0 at %0.3f ns, not inside the core reset from %0.3f ns",
+                            first_beat, core_fall_time));
+      end
+    join
+    $display("note: ch0 read 0 first beat near %0.3f ns, core_rst_n low from %0.3f to %0.3f ns", first_beat,
+             core_fall_time, core_rise_time);
+    latency_fixed[0] = 8;
+
+    // Rest of the read after the reset
+    while (seq_busy[0] && !finished) @(posedge core_clk);
+    wait_cycles(20);
+
+    // The next range
+    configure_channel(0);
+    void'(start_range(0, NORMAL));
+    wait_commands_sent();
+    rid = latest_range(0);
+    expect_page(rid, 1'b0);
+    finish_traffic(20000.0);
+    if (pages_started[0] != pages_before + 1)
+      fail(0, $sformatf("%0d pages after the read started in the reset, expected one",
+                        pages_started[0] - pages_before));
+  endtask
+
   task automatic run_reset_phase();
     int      choice;
     int      channel;
@@ -2351,6 +2406,7 @@ module finback_rlc_tb;
       "read_withdrawn_reset": run_read_withdrawn_reset();
       "read_cancelled_stray": run_read_cancelled_stray();
       "read_discarded_stray": run_read_discarded_stray();
+      "read_started_reset":   run_read_started_reset();
       "reset_phase":          run_reset_phase();
       "vectors":              run_vectors();
       "scan_bypass":          run_scan_bypass();
