@@ -127,6 +127,7 @@ T20     finback_rlc  ``875fb82``  tree       -107.7       --        --          
 M3      finback_rlc  ``875fb82``  mutants    --           --        --           --      --           28 of 30 and 17 of 20 caught, with read_discarded_stray
 W11b    rlc_channel  ``ed2746b``  final      +22.1        0         +6.6 (ff)    --      0 (router)   ECO buffers the endpoints repair left; 3,586.0 um2
 W11b    rlc_channel  ``ed2746b``  sign-off   +25.7        0         +4.2         --      0 (deck)     PASS, 27 passed, recorded; 3.09 mW
+M4      rlc_channel  ``042df61``  mutants    --           --        --           --      --           30 of 30, 20 of 20 with read_started_reset; 7 hung on time
 C26     both         ``1a7cf73``  placement  --           --        --           --      --           12 of 12 passed, the framing mend at both levels
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
@@ -169,4 +170,4 @@ with stronger output drivers in ``channel_outputs_w9.rst`` (W9, W9b, W10),
 and the slew repair at the tree stage with the shift-mode hold stage in
 ``top_route_t19.rst`` (T19, T19s), and the read framing mend with its
 partition and top runs in ``read_framing_w11_t20.rst`` (P20, W11, T20, M3,
-W11b, C26). The ``(sh)`` mark is shift mode.
+W11b, M4, C26). The ``(sh)`` mark is shift mode.

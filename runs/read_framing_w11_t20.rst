@@ -108,8 +108,21 @@ channel reset in the buffer controller's issue logic). The third is new:
 ``core_reset_leaving`` in ``rlc_phy_rx`` with its ``!core_reset`` stuck
 at 1, which clears an armed frame all through a core reset, so a first
 beat inside the reset is dropped as a stray instead of starting a
-discarded frame. No test for it has landed yet. The figures in
-``signoff.csv`` are this run's.
+discarded frame. The figures in ``signoff.csv`` are this run's.
+
+Test ``read_started_reset`` (chained behind ``vectors``) answers it: channel
+0's read 0 is accepted three cycles before a 64-cycle core reset, its first
+beat arrives about 40 ns into the reset and the rest after it, and the next
+range's page must be normal with its flag clear. With the mutation made by
+hand the run fails ("tag 2 beat 0 error flag 1, expected 0" on beats 0 to
+9); on the design it passes, and the whole bench passes (24 of 24 items).
+Run M4 (commit ``042df61``), the partition's mutants check with that bench
+(``--only lock,design,bench,mutants -j 4``), caught 30 of 30 and 20 of 20.
+In that run, which shared a loaded machine (load average about 20), mutant
+22 and six others were recorded as hung on ``llr_backpressure``, which
+with those mutants takes 40 to 41 s of CPU against the check's 38 s and
+still ends in BENCH PASS. So the count rests partly on time-outs of a slow
+run, not on failures, and it may differ on an idle machine.
 
 CI run C26 passed 12 of 12 on commit ``1a7cf73``.
 

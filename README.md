@@ -48,9 +48,11 @@ On the current RTL (commit `ed2746b` and later):
   tests, each seen to fail on the RTL before the mend (three) or on the
   mutant it was written for (one); coverage and mutants pass at the top
   (28 of 30, 17 of 20) and at the partition (28 of 30, 19 of 20, run
-  W11b). Open: the partition's draw has a new survivor, the reset-leaving
-  pulse of the PHY side's framing stuck high (`rlc_phy_rx`), whose test
-  has not landed; the mutant proofs' harnesses name the removed
+  W11b). That draw's new survivor, the reset-leaving pulse of the PHY
+  side's framing stuck high (`rlc_phy_rx`), now has a test of its own
+  (`read_started_reset`; with it the partition's check caught 30 of 30 and
+  20 of 20, partly through time-outs on a loaded machine, run M4). Open:
+  the mutant proofs' harnesses name the removed
   `read_outstanding` and have not been brought to the new ports in the
   tree, so `make mutant-proofs` has no passing run on the current RTL.
 
