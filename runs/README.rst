@@ -129,6 +129,10 @@ W11b    rlc_channel  ``ed2746b``  final      +22.1        0         +6.6 (ff)   
 W11b    rlc_channel  ``ed2746b``  sign-off   +25.7        0         +4.2         --      0 (deck)     PASS, 27 passed, recorded; 3.09 mW
 M4      rlc_channel  ``042df61``  mutants    --           --        --           --      --           30 of 30, 20 of 20 with read_started_reset; 7 hung on time
 C26     both         ``1a7cf73``  placement  --           --        --           --      --           12 of 12 passed, the framing mend at both levels
+C27     both         ``4f57991``  placement  --           --        --           --      --           12 of 12 passed, fence members taken back into their boxes
+T21     finback_rlc  ``4f57991``  placement  -66.1        -3.58     -19.6        --      --           on W11b's views, 27,672 cells
+T21     finback_rlc  ``4f57991``  tree       -125.7       -13.96    +4.6 (ff)    --      --           legalized; skew 82.7 ps; schedule not finished
+C28     both         ``187dc4a``  placement  --           --        --           --      --           12 of 12 passed, with read_started_reset
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -170,4 +174,4 @@ with stronger output drivers in ``channel_outputs_w9.rst`` (W9, W9b, W10),
 and the slew repair at the tree stage with the shift-mode hold stage in
 ``top_route_t19.rst`` (T19, T19s), and the read framing mend with its
 partition and top runs in ``read_framing_w11_t20.rst`` (P20, W11, T20, M3,
-W11b, M4, C26). The ``(sh)`` mark is shift mode.
+W11b, M4, C26, C27, T21, C28). The ``(sh)`` mark is shift mode.

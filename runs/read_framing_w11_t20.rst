@@ -180,3 +180,33 @@ that moved 13 members back, and legalization passed with
 legalization when the tree stage's legalization fails
 (``5_cts_unplaced.odb``). Run T21, the top from placement on run W11b's
 views with this fix, was started as these records were written.
+
+Top run T21: the fence fix at the tree stage
+============================================
+
+``make route-top`` on commit ``4f57991`` ran the top from placement on run
+W11b's views at 8 threads, beside CI runs and helper simulations (load
+average about 20). Placement moved 199 fence members back into their boxes
+at its own restore and read setup -66.1 ps (TNS -3.58 ns) and hold -19.6 ps
+with ideal clocks, 27,672 standard cells. The tree stage then legalized
+without error (3 members moved back):
+
+=========================  ===================  ==================
+Figure, tree stage         Run T21              Run T19
+=========================  ===================  ==================
+Setup, SS                  -125.7 ps            -80.6 ps
+TNS, SS                    -13.96 ns            -10.02 ns
+Hold, SS / TT / FF         +5.6 / +8.9 / +4.6   +6.1 (FF)
+Standard cells             31,697               37,467
+Hold buffers               924, 1.37%           --
+core_clk skew, groups      82.7 ps              --
+=========================  ===================  ==================
+
+Its worst paths run from partition 7's ``cmd_ready`` (414 ps clock to
+output in the SS view) over about 400 um of repeated wire to the command
+decoder's skid enables in the north band. The schedule stage had run for
+40 minutes when these records were written, and no later stage had
+started; the run ends with the session.
+
+CI runs C27 (commit ``4f57991``) and C28 (commit ``187dc4a``, with
+``read_started_reset``) passed 12 of 12.

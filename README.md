@@ -42,8 +42,11 @@ On the current RTL (commit `ed2746b` and later):
   `af48b3b`). Its tree stage stopped in legalization with DPL-0017: a
   link 3 cell that repair had left 0.18 um outside its fence box. The
   fences now take such members back inside before legalization (commit
-  `4f57991`, checked on the saved database only). No top of the current
-  RTL is routed or signed off.
+  `4f57991`); run T21 from placement on run W11b's views then passed the
+  tree stage (setup -125.7 ps at SS on placement estimates, hold +4.6 ps
+  at FF, skew 82.7 ps over the groups) and was still in its schedule
+  stage when this was written. No top of the current RTL is routed or
+  signed off.
 - Function: the bench passes (24 of 24 items) with four new framing
   tests, each seen to fail on the RTL before the mend (three) or on the
   mutant it was written for (one); coverage and mutants pass at the top
@@ -123,7 +126,7 @@ Closed:
   sign-off SIGNOFF PASS in both modes at SS, TT and FF (run W11b, commit
   `ed2746b`, 27 checks, figures recorded): setup +25.7 ps, hold +4.2 ps
   (its thinnest margin), 3,586 um2 of cells, 3.09 mW;
-- CI: 12 of 12 on `1a7cf73` (run C26), the current RTL with the partition's ECO rounds and the fenced acceptance flops; commit `4f57991` changes the top's fences after it, and its CI run (C27) had not ended when this was written;
+- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26);
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
