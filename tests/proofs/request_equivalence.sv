@@ -31,7 +31,6 @@ module request_equivalence (
   wire top_core_reset;
   wire top_channel_reset;
   wire slice_reset = top_core_reset | top_channel_reset;
-  wire design_read_outstanding;
 
   rlc_rx_path u_rx_path (
     .ch_clk           (ch_clk),
@@ -43,7 +42,7 @@ module request_equivalence (
     .rx_valid         (1'b0),
     .core_reset       (core_reset),
     .channel_reset    (channel_reset),
-    .read_outstanding (design_read_outstanding),
+    .request_accepted (1'b0),
     .beat_valid       (),
     .beat_data        (),
     .beat_pop         (1'b0),
@@ -75,7 +74,6 @@ module request_equivalence (
   wire [63:0] design_slice_data;
   wire        mutant_request_valid;
   wire [58:0] mutant_request_data;
-  wire        mutant_read_outstanding;
   wire        mutant_slice_ready;
   wire        mutant_slice_valid;
   wire [63:0] mutant_slice_data;
@@ -91,8 +89,7 @@ module request_equivalence (
     .offset_sets      (offset_sets),
     .request_valid    (design_request_valid),
     .request_data     (design_request_data),
-    .request_ready    (design_slice_ready & !slice_reset),
-    .read_outstanding (design_read_outstanding)
+    .request_ready    (design_slice_ready & !slice_reset)
   );
 
   // The slices take their default width, the request in the low bits.
@@ -118,8 +115,7 @@ module request_equivalence (
     .offset_sets      (offset_sets),
     .request_valid    (mutant_request_valid),
     .request_data     (mutant_request_data),
-    .request_ready    (mutant_slice_ready & !slice_reset),
-    .read_outstanding (mutant_read_outstanding)
+    .request_ready    (mutant_slice_ready & !slice_reset)
   );
 
   rlc_slice u_mutant_slice (
@@ -184,8 +180,7 @@ module request_equivalence (
 
   // One property, so that the prover works on a single output
   wire outputs_agree = design_slice_valid == mutant_slice_valid
-                    && (!design_slice_valid || design_slice_data == mutant_slice_data)
-                    && design_read_outstanding == mutant_read_outstanding;
+                    && (!design_slice_valid || design_slice_data == mutant_slice_data);
   always @*
     assert (outputs_agree);
 

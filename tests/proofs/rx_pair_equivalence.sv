@@ -11,7 +11,7 @@ module rx_pair_equivalence (
   input  wire        scan_mode,
   input  wire [31:0] rx_data,
   input  wire        rx_valid,
-  input  wire        read_outstanding,
+  input  wire        request_accepted,
   input  wire        beat_pop
 );
 
@@ -25,7 +25,7 @@ module rx_pair_equivalence (
     .rx_valid         (rx_valid),
     .core_reset       (),
     .channel_reset    (),
-    .read_outstanding (read_outstanding),
+    .request_accepted (request_accepted),
     .beat_valid       (),
     .beat_data        (),
     .beat_pop         (beat_pop),
@@ -39,5 +39,18 @@ module rx_pair_equivalence (
     .core_rst_n (core_rst_n),
     .scan_mode  (scan_mode)
   );
+
+  // Acceptance pacing
+  reg accepted_last = 1'b0;
+
+  always @(posedge core_clk)
+    accepted_last <= request_accepted;
+
+  // Acceptances are kept at least two cycles apart, as the top makes them.
+  // A channel has one read in flight, and its request slice takes at most
+  // one request every two cycles.
+  always @*
+    if (accepted_last)
+      assume (!request_accepted);
 
 endmodule
