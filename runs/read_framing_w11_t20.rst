@@ -127,8 +127,7 @@ run, not on failures, and it may differ on an idle machine.
 CI run C26 passed 12 of 12 on commit ``1a7cf73``.
 
 Not run on the current RTL: the top beyond its tree stage, flat timing,
-the top's views, the routed scan shift simulation and the mutant proofs
-(their harnesses still name the removed ``read_outstanding``).
+the top's views and the routed scan shift simulation.
 
 Top run T20: placed on run W11's views, stopped at the tree stage
 =================================================================
@@ -210,3 +209,17 @@ started; the run ends with the session.
 
 CI runs C27 (commit ``4f57991``) and C28 (commit ``187dc4a``, with
 ``read_started_reset``) passed 12 of 12.
+
+Mutant proofs on the current RTL
+================================
+
+Commit ``d8cd2ec`` brings the proof harnesses to the new ports. ``prove.sh``
+ran every proof with the committed limits on the loaded machine (load 10
+to 24). Ten proofs gave their expected verdicts at once (five equivalences,
+five control counterexamples). ``release_address_bit`` timed out twice at
+its 3,600 s limit and passed in 3,587 s on the third run (763 s with a
+longer limit). ``fifo_write_clear`` timed out at 7,200 s twice, and two
+runs with a 4-hour limit also timed out, with no counterexample; the same
+proof on the commit before the mend, with its old harness, also timed out
+at 7,200 s under the same load. It is undecided and counts as a failed
+proof, so ``make mutant-proofs`` does not pass on the current RTL.

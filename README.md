@@ -55,9 +55,10 @@ On the current RTL (commit `ed2746b` and later):
   side's framing stuck high (`rlc_phy_rx`), now has a test of its own
   (`read_started_reset`; with it the partition's check caught 30 of 30 and
   20 of 20, partly through time-outs on a loaded machine, run M4). Open:
-  the mutant proofs' harnesses name the removed
-  `read_outstanding` and have not been brought to the new ports in the
-  tree, so `make mutant-proofs` has no passing run on the current RTL.
+  `make mutant-proofs` on the current RTL, with its harnesses on the new
+  ports, ends 11 of 12 as expected; the receive path's `fifo_write_clear`
+  proof timed out undecided at 2 and 4 hours on a loaded machine, which
+  counts as a failure.
 
 The top on the previous RTL, kept for what it showed.
 
