@@ -47,9 +47,9 @@ On the current RTL (commit `ed2746b` and later):
   at FF, skew 82.7 ps over the groups) and was still in its schedule
   stage when this was written. No top of the current RTL is routed or
   signed off.
-- Function: the bench passes (24 of 24 items) with four new framing
+- Function: the bench passes (24 of 24 items) with five new framing
   tests, each seen to fail on the RTL before the mend (three) or on the
-  mutant it was written for (one); coverage and mutants pass at the top
+  mutant it was written for (two); coverage and mutants pass at the top
   (28 of 30, 17 of 20) and at the partition (28 of 30, 19 of 20, run
   W11b). That draw's new survivor, the reset-leaving pulse of the PHY
   side's framing stuck high (`rlc_phy_rx`), now has a test of its own
