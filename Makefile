@@ -244,11 +244,12 @@ scan-shift-sim-final: $(CHANNEL)/6_final.odb $(TOP)/6_final.odb
 .PHONY: mutant-proofs
 
 # Surviving mutants that no sequence at the ports can show are proven
-# equivalent to the design, partition mutants 20 and 95 and top mutants 7,
-# 28, 94, 103 and 105. Each harness also runs on one mutant that changes the
-# ports' behaviour, and that proof must end in a counterexample. The
-# receive path's proof takes about an hour, and the buffer controller's
-# proofs of mutants 95 and 28 over half an hour each.
+# equivalent to the design: partition mutants 20 and 95 (run W11b's draw)
+# and top mutants 8, 28, 93, 102 and 105 (run M3's draw). Each harness also
+# runs on one mutant that changes the ports' behaviour, and that proof must
+# end in a counterexample. On the current RTL the receive path's proof
+# (fifo_write_clear, with its lemmas) took about an hour beside a detailed
+# route, and the proof of top mutant 28 took from 13 minutes to an hour.
 MUTANT_PROOFS   := fifo_write_clear issue_channel_reset request_held request_due_reset \
                    release_address_bit group_capture_read0 ready_reset
 MUTANT_CONTROLS := fifo_read_clear release_never_stalls request_never_valid head_never_taken \

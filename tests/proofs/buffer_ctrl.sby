@@ -3,9 +3,12 @@
 # Buffer-controller equivalence proof of one mutant
 # ----------------------------------------------------------------------------
 
+# release_address_bit ended at 3,587 s once and timed out at 3,600 s twice
+# under load, so the limit is two hours.
+
 [options]
 mode prove
-timeout 3600
+timeout 7200
 
 [engines]
 abc pdr

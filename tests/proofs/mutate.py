@@ -8,9 +8,11 @@ import re
 import sys
 from pathlib import Path
 
-# Each entry names its harness, the modules copied under a _mutant name and
-# the edits, as (file, text in the design, text in the mutant). Every edit
-# must match exactly once. The harness name is printed for prove.sh.
+# Mutant numbers are those of the sign-off draw on the current RTL (run M3
+# for the top, run W11b for the partition). Each entry names its harness,
+# the modules copied under a _mutant name and the edits, as (file, text in
+# the design, text in the mutant). Every edit must match exactly once. The
+# harness name is printed for prove.sh.
 MUTATIONS = {
     # Partition mutant 20: the FIFO takes a write in the first cycle of a
     # write-side clear
@@ -30,7 +32,7 @@ MUTATIONS = {
                    "assign issue = word_valid & reading & !channel_reset;",
                    "assign issue = word_valid & reading & 1'b1;")],
     },
-    # Top mutant 7: a request not taken in its first cycle is dropped
+    # Top mutant 8: a request not taken in its first cycle is dropped
     "request_held": {
         "harness": "request",
         "modules": ["rlc_request"],
@@ -38,7 +40,7 @@ MUTATIONS = {
                    "    else if (transfer)\n      valid_held <= 1'b0;",
                    "    else\n      valid_held <= 1'b0;")],
     },
-    # Top mutant 104: the core reset does not clear request_due
+    # Top mutant 105: the core reset does not clear request_due
     "request_due_reset": {
         "harness": "request",
         "modules": ["rlc_request"],
@@ -55,7 +57,7 @@ MUTATIONS = {
                    "    if (release_begin) begin\n      release_first_next = 1'b1;\n"
                    "      release_address_next = {1'b1, gb_addr[6:0]};\n    end")],
     },
-    # Top mutant 94: the group read register also captures in neighbor read 0
+    # Top mutant 93: the group read register also captures in neighbor read 0
     "group_capture_read0": {
         "harness": "buffer_ctrl_invariants",
         "modules": ["rlc_buffer_ctrl"],
@@ -63,7 +65,7 @@ MUTATIONS = {
                    "gb_rcap <= stage1_valid & (merge_read != 3'd0);",
                    "gb_rcap <= stage1_valid & 1'b1;")],
     },
-    # Top mutant 103: the core reset does not set port_ready
+    # Top mutant 102: the core reset does not set port_ready
     "ready_reset": {
         "harness": "arbiter",
         "modules": ["rlc_llr_arbiter"],
@@ -107,8 +109,8 @@ MUTATIONS = {
                    "assign buffer_last  = release_count == 8'd255;",
                    "assign buffer_last  = release_count == 8'd254;")],
     },
-    # Partition mutant 104, the FIFO's read side never cleared, which a test
-    # kills: the proof must fail on it
+    # The FIFO's read side never cleared, a mutation that a test kills: the
+    # proof must fail on it
     "fifo_read_clear": {
         "harness": "rx_pair",
         "modules": ["rlc_async_fifo"],
