@@ -131,8 +131,13 @@ M4      rlc_channel  ``042df61``  mutants    --           --        --          
 C26     both         ``1a7cf73``  placement  --           --        --           --      --           12 of 12 passed, the framing mend at both levels
 C27     both         ``4f57991``  placement  --           --        --           --      --           12 of 12 passed, fence members taken back into their boxes
 T21     finback_rlc  ``4f57991``  placement  -66.1        -3.58     -19.6        --      --           on W11b's views, 27,672 cells
-T21     finback_rlc  ``4f57991``  tree       -125.7       -13.96    +4.6 (ff)    --      --           legalized; skew 82.7 ps; schedule not finished
+T21     finback_rlc  ``4f57991``  tree       -125.7       -13.96    +4.6 (ff)    --      --           legalized; skew 82.7 ps
 C28     both         ``187dc4a``  placement  --           --        --           --      --           12 of 12 passed, with read_started_reset
+T21     finback_rlc  ``745a86e``  schedule   --           --        --           0       --           skew 87.7 ps over the groups, pins 216.7 to 223.2 ps
+T21     finback_rlc  ``745a86e``  shift      --           --        +14.3 (sh)   0       --           -101.8 ps at SS before, 186 hold buffers; estimates
+M5      rlc_channel  ``745a86e``  mutants    --           --        --           --      --           29 of 30, 19 of 20; survivors 20 and 95; two hung
+T21     finback_rlc  ``745a86e``  global rt  +11.5        0         +6.9 (ff)    0       --           skew 69.8 ps, 32,862 cells, 148 cells in the gaps
+T21     finback_rlc  ``745a86e``  route      --           --        --           --      2,441        after 6 of 24 iterations, still running
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -174,4 +179,6 @@ with stronger output drivers in ``channel_outputs_w9.rst`` (W9, W9b, W10),
 and the slew repair at the tree stage with the shift-mode hold stage in
 ``top_route_t19.rst`` (T19, T19s), and the read framing mend with its
 partition and top runs in ``read_framing_w11_t20.rst`` (P20, W11, T20, M3,
-W11b, M4, C26, C27, T21, C28). The ``(sh)`` mark is shift mode.
+W11b, M4, C26, C27, T21, C28), and run T21 from its schedule on, with
+run M5 and the receive path's proof, in ``top_route_t21.rst`` (T21, M5).
+The ``(sh)`` mark is shift mode.

@@ -37,16 +37,19 @@ On the current RTL (commit `ed2746b` and later):
   slack (shift hold -11.0 ps at FF into a synchronizer's first stage,
   left by the ECO's hold repair), and the ECO now buffers every endpoint
   that repair leaves under its margin.
-- Top: placed on run W11's views (run T20; placement converged once the
-  eight acceptance flops were fenced into the north band, commit
-  `af48b3b`). Its tree stage stopped in legalization with DPL-0017: a
-  link 3 cell that repair had left 0.18 um outside its fence box. The
-  fences now take such members back inside before legalization (commit
-  `4f57991`); run T21 from placement on run W11b's views then passed the
-  tree stage (setup -125.7 ps at SS on placement estimates, hold +4.6 ps
-  at FF, skew 82.7 ps over the groups) and was still in its schedule
-  stage when this was written. No top of the current RTL is routed or
-  signed off.
+- Top: run T21 (commit `4f57991`'s flow, run W11b's views) passed the
+  tree stage, the clock schedule, the shift-mode hold stage (shift hold
+  +22.0 / +18.0 / +14.3 ps at SS / TT / FF on global-route estimates,
+  -101.8 ps before) and the global route stage with setup +11.5 ps at
+  SS, hold +6.9 ps at FF, no overflow, 69.8 ps of skew over the clock
+  groups and 32,862 standard cells (`runs/top_route_t21.rst`). The
+  partition's BUFx6f outputs kept the slew repair out of the partition
+  gaps (148 cells at y 70 to 100 um, run T19: 2,653). Its detailed route
+  was still running when this was written: 32,214 violations after
+  iteration 0 and 2,441 after iteration 5 (run T17: 27,763 and 1,237),
+  most of them shorts and end-of-line rules on the partitions' LLR buses
+  (`channel_tdata`) at the partitions' upper edge and in the north band.
+  No top of the current RTL is routed or signed off.
 - Function: the bench passes (24 of 24 items) with five new framing
   tests, each seen to fail on the RTL before the mend (three) or on the
   mutant it was written for (two); coverage and mutants pass at the top
@@ -54,11 +57,15 @@ On the current RTL (commit `ed2746b` and later):
   W11b). That draw's new survivor, the reset-leaving pulse of the PHY
   side's framing stuck high (`rlc_phy_rx`), now has a test of its own
   (`read_started_reset`; with it the partition's check caught 30 of 30 and
-  20 of 20, partly through time-outs on a loaded machine, run M4). Open:
-  `make mutant-proofs` on the current RTL, with its harnesses on the new
-  ports, ends 11 of 12 as expected; the receive path's `fifo_write_clear`
-  proof timed out undecided at 2 and 4 hours on a loaded machine, which
-  counts as a failure.
+  20 of 20, partly through time-outs on a loaded machine, run M4; on a
+  lightly loaded machine 29 of 30 and 19 of 20, its survivors 20 and 95
+  being the two that the proofs cover, run M5). The mutant proofs on the
+  current RTL: 11 of 12 ended as expected in the last full
+  `make mutant-proofs`; the twelfth, the receive path's
+  `fifo_write_clear`, timed out undecided until its harness conjoined
+  pointer and memory lemmas with the compared outputs, and then passed
+  in about an hour (its control still ends in a counterexample). The
+  whole target has not been run again since that change.
 
 The top on the previous RTL, kept for what it showed.
 
@@ -127,7 +134,7 @@ Closed:
   sign-off SIGNOFF PASS in both modes at SS, TT and FF (run W11b, commit
   `ed2746b`, 27 checks, figures recorded): setup +25.7 ps, hold +4.2 ps
   (its thinnest margin), 3,586 um2 of cells, 3.09 mW;
-- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26);
+- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26); later commits change records, comments and the proof harnesses, which CI does not run;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
@@ -135,10 +142,12 @@ Closed:
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
 - the top's slack, electrical and drc checks and the flat figures of
-  run T17a (above). The next top run carries the SRAM clock delay
-  buffer, the trunk width, the tree stage's slew repair, the shift-mode
-  hold stage and the partition's BUFx6f outputs (run W10), none of which
-  has been routed at the top together;
+  run T17a (above). Run T21 carries the SRAM clock delay buffer, the
+  trunk width, the tree stage's slew repair, the shift-mode hold stage and
+  the partition's BUFx6f outputs on the current RTL; it reached the
+  global route with every estimate passing, and its detailed route had
+  not ended when this was written (about twice run T17's violations at
+  each iteration, so the flow's limit of 24 iterations may leave some);
 - shift hold at the top: routed, the scan paths from the `scan_in` ports
   and into the read registers' scan inputs missed by up to 64.5 ps at SS
   (run T17a, func hold passes); the shift-mode hold stage repairs them on
@@ -166,10 +175,10 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed (tree stage stopped, DPL-0017); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T20, `875fb82`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route still running, 2,441 violations after 6 iterations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
-| core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: -107.7 ps after the tree's repair, before legalization stopped | T17a, `0cc2681`; T20 |
+| core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +11.5 ps at the global route's estimate, not routed | T17a, `0cc2681`; T21, `745a86e` |
 | Hold, top | >= 0 | previous RTL, routed, no ECO: func passes at SS, TT and FF; shift -64.5 / -40.6 / -36.8 ps | T17a, `0cc2681` |
 | Flat setup / hold, both levels | >= 0 | previous RTL: setup -119.6 ps func SS; hold +3.5 ps func FF, -85.4 ps shift SS (routed top, no ECO) | X8 on T17a, `0cc2681` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
