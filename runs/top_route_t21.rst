@@ -112,6 +112,23 @@ removes about the same share (17% at iteration 5, run T17 21%) from
 twice the count, so at this rate the flow's limit of 24 iterations may
 end with violations left.
 
+What stands there now: a count on the global route database of the
+standard cells between y 90 and 110 um names 461 BUFx12 cells of repair's
+``wire`` buffers among them. Of the 860 such buffers in the whole top, 451
+sit on the output nets of the command bus's input buffers
+(``bus_buffer<c>_cmd_data_<n>_net``) and 68 more on ``channel_cmd_data``.
+Between y 100 and 105 um, 393 of them are driven by a BUFx4f (a bus
+buffer) and 64 by another BUFx12 wire buffer. The flow puts each partition
+input's BUFx4f bus buffer in the link box above the partition, from where
+its net drops down the 12 um gap to the pin on the partition's east edge.
+The tree stage's slew repair 40% under the limit (commit ``f3b07c8``)
+buffers those nets as well, and its buffers land in the link boxes just
+above the partitions' upper edge, where the LLR buses rise. This is a lead
+for the next run, not a tested cause: a stronger input bus buffer, or
+those nets left out of the margin repair, would keep about 450 cells out
+of that band. Neither was tried, and run T17, which had no slew repair at
+the tree stage, left no database to count.
+
 The detailed route was still in iteration 6 when this record was
 written; no result of it exists, and the run ends with the session if it
 has not ended before. Every later stage (extraction, sign-off, flat

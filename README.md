@@ -147,7 +147,10 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   the partition's BUFx6f outputs on the current RTL; it reached the
   global route with every estimate passing, and its detailed route had
   not ended when this was written (about twice run T17's violations at
-  each iteration, so the flow's limit of 24 iterations may leave some);
+  each iteration, so the flow's limit of 24 iterations may leave some).
+  A lead, not tested: 451 of the tree stage's slew-repair buffers stand
+  on the command bus's nets just above the partitions' upper edge, where
+  most violations are;
 - shift hold at the top: routed, the scan paths from the `scan_in` ports
   and into the read registers' scan inputs missed by up to 64.5 ps at SS
   (run T17a, func hold passes); the shift-mode hold stage repairs them on
