@@ -96,6 +96,7 @@ Iteration  Run T17         Run T19         Run T21
 3          2,101           9,390           4,140
 4          1,567           7,729           2,943
 5          1,237           6,901           2,441
+6          1,098           6,376           2,150
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 took about 25, 42, 25, 27, 20 and 15 minutes. The
@@ -129,7 +130,30 @@ those nets left out of the margin repair, would keep about 450 cells out
 of that band. Neither was tried, and run T17, which had no slew repair at
 the tree stage, left no database to count.
 
-The detailed route was still in iteration 6 when this record was
+A what-if probe on run T21's placement database (``repair_design
+-slew_margin 40`` on placement estimates, as the tree stage runs it,
+ideal clocks, one session each, nothing written back) counted the repair
+buffers on those nets with the bus input buffers as placed and swapped to
+stronger cells:
+
+==========================  ===========  ===========  ===========
+Bus input buffer            BUFx4f       BUFx12f      BUFx16f
+==========================  ===========  ===========  ===========
+Repair buffers, all         858          551          527
+On the bus buffers' nets    451          214          191
+On ``channel_cmd_data``     68           68           68
+==========================  ===========  ===========  ===========
+
+The first column gives the same 451 as the global route database, so the
+buffers come from this repair. A stronger buffer halves them but leaves
+about 200, since the wire down the gap, up to about 95 um, sets the slew.
+Leaving those nets to the global route stage's repair at the plain limit
+would keep them out of the tree stage, at the risk of slew misses after
+extraction that the margin was set against (of run T17's 1,165 nets
+over the limit, 213 were top nets of 50 to 210 um, not split by bus). None of this
+has been run through a stage.
+
+The detailed route was still in iteration 7 when this record was
 written; no result of it exists, and the run ends with the session if it
 has not ended before. Every later stage (extraction, sign-off, flat
 timing, views, the routed scan shift simulation) has not been run on the

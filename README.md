@@ -46,7 +46,7 @@ On the current RTL (commit `ed2746b` and later):
   partition's BUFx6f outputs kept the slew repair out of the partition
   gaps (148 cells at y 70 to 100 um, run T19: 2,653). Its detailed route
   was still running when this was written: 32,214 violations after
-  iteration 0 and 2,441 after iteration 5 (run T17: 27,763 and 1,237),
+  iteration 0 and 2,150 after iteration 6 (run T17: 27,763 and 1,098),
   most of them shorts and end-of-line rules on the partitions' LLR buses
   (`channel_tdata`) at the partitions' upper edge and in the north band.
   No top of the current RTL is routed or signed off.
@@ -178,7 +178,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route still running, 2,441 violations after 6 iterations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route still running, 2,150 violations after 7 iterations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
 | core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +11.5 ps at the global route's estimate, not routed | T17a, `0cc2681`; T21, `745a86e` |
