@@ -137,7 +137,7 @@ T21     finback_rlc  ``745a86e``  schedule   --           --        --          
 T21     finback_rlc  ``745a86e``  shift      --           --        +14.3 (sh)   0       --           -101.8 ps at SS before, 186 hold buffers; estimates
 M5      rlc_channel  ``745a86e``  mutants    --           --        --           --      --           29 of 30, 19 of 20; survivors 20 and 95; two hung
 T21     finback_rlc  ``745a86e``  global rt  +11.5        0         +6.9 (ff)    0       --           skew 69.8 ps, 32,862 cells, 148 cells in the gaps
-T21     finback_rlc  ``745a86e``  route      --           --        --           --      2,150        after 7 of 24 iterations, still running
+T21     finback_rlc  ``745a86e``  route      --           --        --           --      2,063        after 8 iterations; stopped, 4% an iteration
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

@@ -97,6 +97,7 @@ Iteration  Run T17         Run T19         Run T21
 4          1,567           7,729           2,943
 5          1,237           6,901           2,441
 6          1,098           6,376           2,150
+7          986             6,080           2,063
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 took about 25, 42, 25, 27, 20 and 15 minutes. The
@@ -153,9 +154,11 @@ extraction that the margin was set against (of run T17's 1,165 nets
 over the limit, 213 were top nets of 50 to 210 um, not split by bus). None of this
 has been run through a stage.
 
-The detailed route was still in iteration 7 when this record was
-written; no result of it exists, and the run ends with the session if it
-has not ended before. Every later stage (extraction, sign-off, flat
+Iteration 7 removed only 4% (2,150 to 2,063; run T17 10%), and
+iteration 8 stood at 1,996 at 60% of its work. At that rate the route
+would not have converged within the flow's 24 iterations nor ended
+before the session, so it was stopped at 22:24 in iteration 8. No
+database was written. Every later stage (extraction, sign-off, flat
 timing, views, the routed scan shift simulation) has not been run on the
 current RTL.
 
@@ -207,3 +210,15 @@ route). The buffer controller's proofs get a two-hour limit in the same
 commit, since ``release_address_bit`` had passed 13 s under its one-hour
 limit; that proof was running again when this record was written. The
 whole ``make mutant-proofs`` has not been run since.
+
+5. Trial T22, started
+=====================
+
+Trial T22 runs the top again from run T21's placement database, in a
+scratch build, with one change to the tree stage, not committed: the bus
+input buffers' nets (``bus_buffer*_net``) are set dont_touch during its
+``repair_design -slew_margin 40`` and released before its setup repair,
+so that only the global route stage's repair, at the plain limit,
+buffers them. It was started at 22:26 (tree, schedule, shift-hold and
+global route stages, 8 threads) and had no result when this record was
+written.

@@ -45,11 +45,14 @@ On the current RTL (commit `ed2746b` and later):
   groups and 32,862 standard cells (`runs/top_route_t21.rst`). The
   partition's BUFx6f outputs kept the slew repair out of the partition
   gaps (148 cells at y 70 to 100 um, run T19: 2,653). Its detailed route
-  was still running when this was written: 32,214 violations after
-  iteration 0 and 2,150 after iteration 6 (run T17: 27,763 and 1,098),
-  most of them shorts and end-of-line rules on the partitions' LLR buses
-  (`channel_tdata`) at the partitions' upper edge and in the north band.
-  No top of the current RTL is routed or signed off.
+  did not converge: 32,214 violations after iteration 0, 2,150 after
+  iteration 6 and 2,063 after iteration 7 (run T17: 27,763, 1,098 and
+  986), most of them shorts and end-of-line rules on the partitions' LLR
+  buses (`channel_tdata`) at the partitions' upper edge and in the north
+  band; it was stopped in iteration 8. No top of the current RTL is
+  routed or signed off. Trial T22 (the command bus input nets left out
+  of the tree stage's margin repair, not committed) was started from
+  T21's placement and had no result at this commit.
 - Function: the bench passes (24 of 24 items) with five new framing
   tests, each seen to fail on the RTL before the mend (three) or on the
   mutant it was written for (two); coverage and mutants pass at the top
@@ -145,12 +148,11 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   run T17a (above). Run T21 carries the SRAM clock delay buffer, the
   trunk width, the tree stage's slew repair, the shift-mode hold stage and
   the partition's BUFx6f outputs on the current RTL; it reached the
-  global route with every estimate passing, and its detailed route had
-  not ended when this was written (about twice run T17's violations at
-  each iteration, so the flow's limit of 24 iterations may leave some).
-  A lead, not tested: 451 of the tree stage's slew-repair buffers stand
-  on the command bus's nets just above the partitions' upper edge, where
-  most violations are;
+  global route with every estimate passing, and its detailed route did
+  not converge (2,063 violations after 8 iterations, stopped). A lead,
+  not tested through a stage: 451 of the tree stage's slew-repair
+  buffers stand on the command bus's nets just above the partitions'
+  upper edge, where most violations are (trial T22 started on it);
 - shift hold at the top: routed, the scan paths from the `scan_in` ports
   and into the read registers' scan inputs missed by up to 64.5 ps at SS
   (run T17a, func hold passes); the shift-mode hold stage repairs them on
@@ -178,7 +180,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route still running, 2,150 violations after 7 iterations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route stopped at 2,063 violations after 8 iterations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
 | core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +11.5 ps at the global route's estimate, not routed | T17a, `0cc2681`; T21, `745a86e` |
