@@ -219,6 +219,10 @@ scratch build, with one change to the tree stage, not committed: the bus
 input buffers' nets (``bus_buffer*_net``) are set dont_touch during its
 ``repair_design -slew_margin 40`` and released before its setup repair,
 so that only the global route stage's repair, at the plain limit,
-buffers them. It was started at 22:26 (tree, schedule, shift-hold and
-global route stages, 8 threads) and had no result when this record was
-written.
+buffers them. Its first start (22:26) matched no net: the pattern
+``bus_buffer*_net`` missed the number that ``insert_buffer`` appends to
+the net names (STA-0361), so its tree stage repeated run T21's exactly
+(1,510 buffers in 1,225 nets, 31,697 cells, setup -125.7 ps). It was
+started again at 22:46 with ``bus_buffer*_net*`` (tree, schedule,
+shift-hold and global route stages, 8 threads) and had no result when
+this record was written.
