@@ -556,7 +556,20 @@ estimate_parasitics -placement
 # partition-driven nets too: those over 185 ps fell from 3,258 to 299, for
 # 7,144 buffers (+1.2% of the top's cell area) in 15 s. The global-route
 # stage repairs on its routes with the plain limit afterwards.
+# The bus input buffers' nets drop from the link boxes down the rowless
+# gaps to the partitions' pins. Repaired here, their buffers were
+# legalized into the link boxes just above the partitions' upper edge (451
+# in run T21), where the LLR buses rise and where most of its detailed
+# route's violations lay. They are left to the global route stage's repair
+# at the plain limit: in trial T22 this stage put 972 buffers on 750 nets
+# (run T21 1,510 on 1,225), 455 fewer cells stood between y 100 and 110 um,
+# and the global route stage found 8 slew misses at the plain limit.
+# The pattern needs the trailing '*': insert_buffer appends a number to the
+# net names.
+set bus_input_nets [get_nets bus_buffer*_net*]
+set_dont_touch $bus_input_nets
 repair_design -slew_margin 40
+unset_dont_touch $bus_input_nets
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
 # scan_en is freed for hold repair, so the scan links between the top's
