@@ -248,8 +248,9 @@ scan-shift-sim-final: $(CHANNEL)/6_final.odb $(TOP)/6_final.odb
 # and top mutants 8, 28, 93, 102 and 105 (run M3's draw). Each harness also
 # runs on one mutant that changes the ports' behaviour, and that proof must
 # end in a counterexample. On the current RTL the receive path's proof
-# (fifo_write_clear, with its lemmas) took about an hour beside a detailed
-# route, and the proof of top mutant 28 took from 13 minutes to an hour.
+# (fifo_write_clear, with its lemmas) passed in 3,508 s and 4,410 s and
+# once timed out at two hours (its limit is now four), and the proof of
+# top mutant 28 took from 13 minutes to an hour.
 MUTANT_PROOFS   := fifo_write_clear issue_channel_reset request_held request_due_reset \
                    release_address_bit group_capture_read0 ready_reset
 MUTANT_CONTROLS := fifo_read_clear release_never_stalls request_never_valid head_never_taken \

@@ -17,10 +17,12 @@ TOP_VIEWS     := $(CHANNEL_VIEWS)/rlc_channel.lef \
                  $(foreach corner,ss tt ff,$(CHANNEL_VIEWS)/rlc_channel_$(corner).lib)
 # The top's stages run at a thread count of their own, pinned here, because
 # placement, repair and routing repeat exactly only at a fixed count. The
-# detailed route takes most of the cores; the later iterations of run T5's
-# route took 7 to 13 minutes each for fewer than ten violations, so the
-# route stops after TOP_ROUTE_END_ITER iterations and leaves the rest to the
-# ECO's route (empty: the router's own limit).
+# detailed route takes most of the cores. It stops after
+# TOP_ROUTE_END_ITER iterations (empty: the router's own limit). A
+# database written with violations left cannot be routed further: on run
+# T17's routed database read from disk the router rerouted every net and
+# the violations grew past a million (top_route_t17.rst, section 8), so a
+# limit below the router's convergence only serves a trial.
 TOP_THREADS        ?= 8
 TOP_ROUTE_THREADS  ?= 14
 TOP_ROUTE_END_ITER ?= 24

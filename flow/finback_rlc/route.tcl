@@ -40,7 +40,8 @@ global_connect
 # ============================================================================
 
 # The make variable TOP_ROUTE_END_ITER can stop the router after that many
-# iterations; the ECO's route then continues on the violations left.
+# iterations. The violations left then stay: this router does not continue
+# from a database read from disk (run T17's routed ECO trials).
 set route_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)

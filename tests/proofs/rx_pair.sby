@@ -3,9 +3,14 @@
 # Receive-path equivalence proof of one FIFO mutant
 # ----------------------------------------------------------------------------
 
+# fifo_write_clear's time varies from run to run of the same harness
+# (the engine's frames differ from frame 10 on): it passed in 3,508 s and
+# 4,410 s and timed out undecided at 7,200 s once, so the limit is four
+# hours. A time-out still fails the proof.
+
 [options]
 mode prove
-timeout 7200
+timeout 14400
 multiclock on
 
 [engines]
