@@ -138,6 +138,11 @@ T21     finback_rlc  ``745a86e``  shift      --           --        +14.3 (sh)  
 M5      rlc_channel  ``745a86e``  mutants    --           --        --           --      --           29 of 30, 19 of 20; survivors 20 and 95; two hung
 T21     finback_rlc  ``745a86e``  global rt  +11.5        0         +6.9 (ff)    0       --           skew 69.8 ps, 32,862 cells, 148 cells in the gaps
 T21     finback_rlc  ``745a86e``  route      --           --        --           --      2,063        after 8 iterations; stopped, 4% an iteration
+T22     finback_rlc  ``040dc16``  tree       -125.7       -13.95    +4.6 (ff)    --      --           bus input nets out of the margin repair; 972 buffers
+T22     finback_rlc  ``040dc16``  schedule   --           --        --           0       --           skew 86.2 ps over the groups, pins 216.4 to 222.9 ps
+T22     finback_rlc  ``040dc16``  shift      --           --        +14.3 (sh)   0       --           -101.1 ps at SS before; estimates
+T22     finback_rlc  ``040dc16``  global rt  +10.4        0         +6.3 (ff)    0       --           skew 70.4 ps, 32,319 cells, 456 fewer at y 100-110
+T22     finback_rlc  ``040dc16``  route      --           --        --           --      3,200          after 5 iterations; T21's course, limit 12, running
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -180,5 +185,6 @@ and the slew repair at the tree stage with the shift-mode hold stage in
 ``top_route_t19.rst`` (T19, T19s), and the read framing mend with its
 partition and top runs in ``read_framing_w11_t20.rst`` (P20, W11, T20, M3,
 W11b, M4, C26, C27, T21, C28), and run T21 from its schedule on, with
-run M5 and the receive path's proof, in ``top_route_t21.rst`` (T21, M5).
+run M5 and the receive path's proof, in ``top_route_t21.rst`` (T21, M5),
+and run T22 with this round's mutant proofs in ``top_route_t22.rst`` (T22).
 The ``(sh)`` mark is shift mode.

@@ -37,22 +37,22 @@ On the current RTL (commit `ed2746b` and later):
   slack (shift hold -11.0 ps at FF into a synchronizer's first stage,
   left by the ECO's hold repair), and the ECO now buffers every endpoint
   that repair leaves under its margin.
-- Top: run T21 (commit `4f57991`'s flow, run W11b's views) passed the
-  tree stage, the clock schedule, the shift-mode hold stage (shift hold
-  +22.0 / +18.0 / +14.3 ps at SS / TT / FF on global-route estimates,
-  -101.8 ps before) and the global route stage with setup +11.5 ps at
-  SS, hold +6.9 ps at FF, no overflow, 69.8 ps of skew over the clock
-  groups and 32,862 standard cells (`runs/top_route_t21.rst`). The
-  partition's BUFx6f outputs kept the slew repair out of the partition
-  gaps (148 cells at y 70 to 100 um, run T19: 2,653). Its detailed route
-  did not converge: 32,214 violations after iteration 0, 2,150 after
-  iteration 6 and 2,063 after iteration 7 (run T17: 27,763, 1,098 and
-  986), most of them shorts and end-of-line rules on the partitions' LLR
-  buses (`channel_tdata`) at the partitions' upper edge and in the north
-  band; it was stopped in iteration 8. No top of the current RTL is
-  routed or signed off. Trial T22 (the command bus input nets left out
-  of the tree stage's margin repair, not committed) was started from
-  T21's placement and had no result at this commit.
+- Top: run T22 (commit `040dc16`, run W11b's views, from run T21's
+  placement) leaves the command bus input nets out of the tree stage's
+  40%-margin slew repair, which in run T21 had put 451 buffers just above
+  the partitions' upper edge. It passed the tree stage, the clock
+  schedule, the shift-mode hold stage (shift hold +23.9 / +18.8 / +14.3
+  ps at SS / TT / FF on global-route estimates, -101.1 ps before) and the
+  global route stage with setup +10.4 ps at SS, hold +6.3 ps at FF, no
+  overflow, 70.4 ps of skew over the clock groups and 32,319 standard
+  cells (`runs/top_route_t22.rst`). Its detailed route followed run
+  T21's course: 31,296 / 10,546 / 10,192 / 4,148 / 3,200
+  violations after iterations 0 to 4 (run T21: 32,214 / 11,157 / 10,198 /
+  4,140 / 2,943), in iteration 5 of a limit of 12 at this commit. The cause of
+  the slow convergence is not found. A route stopped with violations
+  cannot be continued on this router (run T17), and a whole route takes
+  about five hours at 14 threads. No top of the current RTL is routed or
+  signed off.
 - Function: the bench passes (24 of 24 items) with five new framing
   tests, each seen to fail on the RTL before the mend (three) or on the
   mutant it was written for (two); coverage and mutants pass at the top
@@ -63,12 +63,14 @@ On the current RTL (commit `ed2746b` and later):
   20 of 20, partly through time-outs on a loaded machine, run M4; on a
   lightly loaded machine 29 of 30 and 19 of 20, its survivors 20 and 95
   being the two that the proofs cover, run M5). The mutant proofs on the
-  current RTL: 11 of 12 ended as expected in the last full
-  `make mutant-proofs`; the twelfth, the receive path's
-  `fifo_write_clear`, timed out undecided until its harness conjoined
-  pointer and memory lemmas with the compared outputs, and then passed
-  in about an hour (its control still ends in a counterexample). The
-  whole target has not been run again since that change.
+  current RTL: each of the target's 12 proofs was run once in this
+  round (`prove.sh`, four at a time at the start): 11 ended as expected,
+  and the receive path's `fifo_write_clear` timed out undecided at its
+  two-hour limit; run again alone it passed in 4,410 s (3,508 s in the
+  round before, when its harness first conjoined pointer and memory
+  lemmas with the compared outputs), so its limit is now four hours
+  (commit `8b762a2`). The whole target has not been run under the new
+  limit (`runs/top_route_t22.rst`, section 3).
 
 The top on the previous RTL, kept for what it showed.
 
@@ -137,7 +139,7 @@ Closed:
   sign-off SIGNOFF PASS in both modes at SS, TT and FF (run W11b, commit
   `ed2746b`, 27 checks, figures recorded): setup +25.7 ps, hold +4.2 ps
   (its thinnest margin), 3,586 um2 of cells, 3.09 mW;
-- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26); later commits change records, comments and the proof harnesses, which CI does not run;
+- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26); later commits change records, comments, the proof harnesses and the top's tree stage script, none of which CI runs (CI places both levels and stops before the tree);
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
@@ -145,14 +147,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending` and in `runs/`):
 - the top's slack, electrical and drc checks and the flat figures of
-  run T17a (above). Run T21 carries the SRAM clock delay buffer, the
-  trunk width, the tree stage's slew repair, the shift-mode hold stage and
-  the partition's BUFx6f outputs on the current RTL; it reached the
-  global route with every estimate passing, and its detailed route did
-  not converge (2,063 violations after 8 iterations, stopped). A lead,
-  not tested through a stage: 451 of the tree stage's slew-repair
-  buffers stand on the command bus's nets just above the partitions'
-  upper edge, where most violations are (trial T22 started on it);
+  run T17a (above). Runs T21 and T22 carry the SRAM clock delay buffer,
+  the trunk width, the tree stage's slew repair, the shift-mode hold
+  stage and the partition's BUFx6f outputs on the current RTL; both
+  reached the global route with every estimate passing, and neither
+  detailed route converged in this session (run T21: 2,063 violations
+  after 8 iterations, stopped; run T22: 3,200 violations after iteration 4 against T21's 2,943, limit 12 iterations, running at this commit). Keeping the tree
+  stage's repair off the command bus nets above the partitions (run
+  T22) did not change the route's course, so that lead is closed and
+  the cause is open;
 - shift hold at the top: routed, the scan paths from the `scan_in` ports
   and into the read registers' scan inputs missed by up to 64.5 ps at SS
   (run T17a, func hold passes); the shift-mode hold stage repairs them on
@@ -180,10 +183,10 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route stopped at 2,063 violations after 8 iterations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route stopped at 2,063 violations after 8 iterations; run T22's, 3,200 violations after iteration 4 against T21's 2,943, limit 12 iterations, running at this commit); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T22, `040dc16`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
-| core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +11.5 ps at the global route's estimate, not routed | T17a, `0cc2681`; T21, `745a86e` |
+| core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +10.4 ps at the global route's estimate, not routed | T17a, `0cc2681`; T22, `040dc16` |
 | Hold, top | >= 0 | previous RTL, routed, no ECO: func passes at SS, TT and FF; shift -64.5 / -40.6 / -36.8 ps | T17a, `0cc2681` |
 | Flat setup / hold, both levels | >= 0 | previous RTL: setup -119.6 ps func SS; hold +3.5 ps func FF, -85.4 ps shift SS (routed top, no ECO) | X8 on T17a, `0cc2681` |
 | Release of a page | <= 256 cycles | 256 | W4, `6890449` |
