@@ -105,8 +105,41 @@ close to the gaps' whole vertical capacity is a reading of the
 floorplan's own figures (about 660 nets on about 700 tracks, comment in
 ``setup.tcl``), not a measurement of this run.
 
-At this record's commit (05:45) the route was in iteration 5; it was
-left to run to its limit of 12 iterations for its violation reports.
+At the first landing of this record (05:45) the route was in iteration
+5; it was left to run to its limit of 12 iterations for its violation
+reports. Iteration 5 ended at 2,735 violations (run T21 2,441).
+
+Where the violations lie after iteration 5, from the router's reports of
+both runs (``6_route_drc.rpt-5.rpt``; every marker read, by the centre
+of its box; the partitions span y 5.4 to 100.5 um, the SRAMs y 104.8 to
+188.8 um; "gap" is a marker between two partitions or two SRAMs, a
+script outside the repository):
+
+==============================  ==========  ==========
+Region                          Run T21     Run T22
+==============================  ==========  ==========
+Partition row, in a gap         864         680
+Partition row, over a block     19          10
+Between the rows, in a gap      431         336
+Between the rows, over a block  52          41
+SRAM row, in a gap              97          105
+SRAM row, over an SRAM          5           10
+North band, y 188.8 to 192      400         683
+North band, y 192 and above     573         870
+All                             2,441       2,735
+==============================  ==========  ==========
+
+By y, 795 of run T22's markers lie between 98 and 102 um (the gaps'
+lower mouths, at the partitions' upper edge; run T21 897) and 792
+between 188 and 192 um (the gaps' upper mouths into the north band; run
+T21 489), most on M3, M2 and M4. In the north band 1,007 of run T22's
+1,553 markers lie between x 200 and 300 um, where the partitions' LLR
+buses (``channel_tdata``) meet the LLR links' chain (``llr_bus``) and
+the LLR arbiter; those names lead the markers' nets there. Run T22 moved
+violations from the lower mouths to the upper ones and the north band;
+the two mouths of the gaps, where the buses turn between the vertical
+gaps and the horizontal bands, hold most of both runs' violations. This
+is where the next change has to act; no change aimed at it has run.
 
 3. Mutant proofs
 ================
