@@ -142,7 +142,7 @@ T22     finback_rlc  ``040dc16``  tree       -125.7       -13.95    +4.6 (ff)   
 T22     finback_rlc  ``040dc16``  schedule   --           --        --           0       --           skew 86.2 ps over the groups, pins 216.4 to 222.9 ps
 T22     finback_rlc  ``040dc16``  shift      --           --        +14.3 (sh)   0       --           -101.1 ps at SS before; estimates
 T22     finback_rlc  ``040dc16``  global rt  +10.4        0         +6.3 (ff)    0       --           skew 70.4 ps, 32,319 cells, 456 fewer at y 100-110
-T22     finback_rlc  ``040dc16``  route      --           --        --           --      3,200          after 5 iterations; T21's course, limit 12, running
+T22     finback_rlc  ``040dc16``  route      --           --        --           --      2,735        after 6 iterations; T21's course, limit 12, running
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

@@ -46,9 +46,10 @@ On the current RTL (commit `ed2746b` and later):
   global route stage with setup +10.4 ps at SS, hold +6.3 ps at FF, no
   overflow, 70.4 ps of skew over the clock groups and 32,319 standard
   cells (`runs/top_route_t22.rst`). Its detailed route followed run
-  T21's course: 31,296 / 10,546 / 10,192 / 4,148 / 3,200
-  violations after iterations 0 to 4 (run T21: 32,214 / 11,157 / 10,198 /
-  4,140 / 2,943), in iteration 5 of a limit of 12 at this commit. The cause of
+  T21's course: 31,296 / 10,546 / 10,192 / 4,148 / 3,200 / 2,735
+  violations after iterations 0 to 5 (run T21: 32,214 / 11,157 / 10,198 /
+  4,140 / 2,943 / 2,441), most at the gaps' mouths and in the north band,
+  running to a limit of 12 at this commit. The cause of
   the slow convergence is not found. A route stopped with violations
   cannot be continued on this router (run T17), and a whole route takes
   about five hours at 14 threads. No top of the current RTL is routed or
@@ -152,7 +153,7 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   stage and the partition's BUFx6f outputs on the current RTL; both
   reached the global route with every estimate passing, and neither
   detailed route converged in this session (run T21: 2,063 violations
-  after 8 iterations, stopped; run T22: 3,200 violations after iteration 4 against T21's 2,943, limit 12 iterations, running at this commit). Keeping the tree
+  after 8 iterations, stopped; run T22: 2,735 violations after iteration 5 against T21's 2,441, limit 12 iterations, running at this commit). Keeping the tree
   stage's repair off the command bus nets above the partitions (run
   T22) did not change the route's course, so that lead is closed and
   the cause is open;
@@ -183,7 +184,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route stopped at 2,063 violations after 8 iterations; run T22's, 3,200 violations after iteration 4 against T21's 2,943, limit 12 iterations, running at this commit); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T22, `040dc16`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route stopped at 2,063 violations after 8 iterations; run T22's, 2,735 violations after iteration 5 against T21's 2,441, limit 12 iterations, running at this commit); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T22, `040dc16`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
 | core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +10.4 ps at the global route's estimate, not routed | T17a, `0cc2681`; T22, `040dc16` |
