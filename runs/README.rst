@@ -142,7 +142,8 @@ T22     finback_rlc  ``040dc16``  tree       -125.7       -13.95    +4.6 (ff)   
 T22     finback_rlc  ``040dc16``  schedule   --           --        --           0       --           skew 86.2 ps over the groups, pins 216.4 to 222.9 ps
 T22     finback_rlc  ``040dc16``  shift      --           --        +14.3 (sh)   0       --           -101.1 ps at SS before; estimates
 T22     finback_rlc  ``040dc16``  global rt  +10.4        0         +6.3 (ff)    0       --           skew 70.4 ps, 32,319 cells, 456 fewer at y 100-110
-T22     finback_rlc  ``040dc16``  route      --           --        --           --      2,735        after 6 iterations; T21's course, limit 12, running
+T22     finback_rlc  ``040dc16``  route      --           --        --           --      2,735        after 5 iterations; stopped in iteration 6 (session)
+T23     finback_rlc  ``8935721``  route      --           --        --           --      196          T22's route to the limit: after 12 of 24, running
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -186,5 +187,7 @@ and the slew repair at the tree stage with the shift-mode hold stage in
 partition and top runs in ``read_framing_w11_t20.rst`` (P20, W11, T20, M3,
 W11b, M4, C26, C27, T21, C28), and run T21 from its schedule on, with
 run M5 and the receive path's proof, in ``top_route_t21.rst`` (T21, M5),
-and run T22 with this round's mutant proofs in ``top_route_t22.rst`` (T22).
+and run T22 with this round's mutant proofs in ``top_route_t22.rst`` (T22),
+and run T22's detailed route to the flow's limit, with a slew probe, an
+ECO probe and the whole mutant proofs, in ``top_route_t23.rst`` (T23).
 The ``(sh)`` mark is shift mode.

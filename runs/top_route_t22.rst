@@ -108,6 +108,9 @@ floorplan's own figures (about 660 nets on about 700 tracks, comment in
 At the first landing of this record (05:45) the route was in iteration
 5; it was left to run to its limit of 12 iterations for its violation
 reports. Iteration 5 ended at 2,735 violations (run T21 2,441).
+The session ended during iteration 6, which stopped the route: no
+later report and no database were written. Run T23 ran the same route
+again to the flow's limit (``top_route_t23.rst``).
 
 Where the violations lie after iteration 5, from the router's reports of
 both runs (``6_route_drc.rpt-5.rpt``; every marker read, by the centre

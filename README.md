@@ -45,15 +45,20 @@ On the current RTL (commit `ed2746b` and later):
   ps at SS / TT / FF on global-route estimates, -101.1 ps before) and the
   global route stage with setup +10.4 ps at SS, hold +6.3 ps at FF, no
   overflow, 70.4 ps of skew over the clock groups and 32,319 standard
-  cells (`runs/top_route_t22.rst`). Its detailed route followed run
-  T21's course: 31,296 / 10,546 / 10,192 / 4,148 / 3,200 / 2,735
-  violations after iterations 0 to 5 (run T21: 32,214 / 11,157 / 10,198 /
-  4,140 / 2,943 / 2,441), most at the gaps' mouths and in the north band,
-  running to a limit of 12 at this commit. The cause of
-  the slow convergence is not found. A route stopped with violations
-  cannot be continued on this router (run T17), and a whole route takes
-  about five hours at 14 threads. No top of the current RTL is routed or
-  signed off.
+  cells (`runs/top_route_t22.rst`). Its detailed route, run again with
+  no change to the flow's limit of 24 iterations as run T23 (commit
+  `8935721`, `runs/top_route_t23.rst`), repeated run T22's counts to
+  iteration 5 (2,735 violations) and then fell as run T17's did at the
+  same iterations: 2,253 / 2,164 / 2,068 / 1,863 after iterations 6 to
+  9, then 1,068 / 378 / 196 after iterations 10 to 12. The records of
+  runs T21 and T22 had read the 4% an iteration of iterations 7 and 8 as
+  the route's rate and said it could not converge; that claim is
+  withdrawn. The route was in iteration 13 at this commit, so no top of
+  the current RTL is routed or signed off yet. A probe of run T22's
+  global routes counts 732 pins over 209 ps of slew at SS (none over the
+  320 ps limit): at run T17's ratio of extracted to estimated slew
+  (1.53, median) some hundreds may miss the limit once extracted, about
+  half in the LLR links; only the extraction can say.
 - Function: the bench passes (24 of 24 items) with five new framing
   tests, each seen to fail on the RTL before the mend (three) or on the
   mutant it was written for (two); coverage and mutants pass at the top
@@ -70,8 +75,12 @@ On the current RTL (commit `ed2746b` and later):
   two-hour limit; run again alone it passed in 4,410 s (3,508 s in the
   round before, when its harness first conjoined pointer and memory
   lemmas with the compared outputs), so its limit is now four hours
-  (commit `8b762a2`). The whole target has not been run under the new
-  limit (`runs/top_route_t22.rst`, section 3).
+  (commit `8b762a2`, `runs/top_route_t22.rst`, section 3). The whole
+  `make mutant-proofs` then ran on `8935721` and failed: 11 of 12 as
+  expected (`fifo_write_clear` passed in about 65 minutes), and the buffer
+  controller's `issue_channel_reset` timed out undecided at its two-hour
+  limit, where it had passed in 1,393 s in the round before
+  (`runs/top_route_t23.rst`, section 5). That proof is a listed miss.
 
 The top on the previous RTL, kept for what it showed.
 
@@ -95,7 +104,10 @@ Where the top stood (run T17a, `runs/top_route_t17.rst`, sections 8 and 9):
   iteration, with 504 nets released as with 4,970, and the incremental
   global route of 4,970 nets did not end in 75 minutes. Extraction now
   takes the routed database (commit `9bc248b`), so all repair has to end
-  before detailed routing.
+  before detailed routing. A probe on the flow's small `gcd` example
+  continued a routed database read from disk after a one-buffer ECO
+  without trouble (`runs/top_route_t23.rst`, section 4), so the cause on
+  the top is not the reading from disk alone; it is not found.
 - Cause of the slew misses: 952 of the 1,165 nets are partition outputs,
   driven by a BUFx2 at the partition's pin over 200 to 300 um of wire up
   a column gap; the global route's estimate read 1.53 times less slew on
@@ -151,12 +163,11 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   run T17a (above). Runs T21 and T22 carry the SRAM clock delay buffer,
   the trunk width, the tree stage's slew repair, the shift-mode hold
   stage and the partition's BUFx6f outputs on the current RTL; both
-  reached the global route with every estimate passing, and neither
-  detailed route converged in this session (run T21: 2,063 violations
-  after 8 iterations, stopped; run T22: 2,735 violations after iteration 5 against T21's 2,441, limit 12 iterations, running at this commit). Keeping the tree
-  stage's repair off the command bus nets above the partitions (run
-  T22) did not change the route's course, so that lead is closed and
-  the cause is open;
+  reached the global route with every estimate passing. Run T21's route
+  was stopped after 8 iterations (2,063 violations) and run T22's ended
+  with the session in iteration 6; the same route run to the limit (run
+  T23) stood at 196 violations after iteration 12 and was still running
+  at this commit. Whether its extracted slews and slack pass is open;
 - shift hold at the top: routed, the scan paths from the `scan_in` ports
   and into the read registers' scan inputs missed by up to 64.5 ps at SS
   (run T17a, func hold passes); the shift-mode hold stage repairs them on
@@ -184,7 +195,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed (run T21's detailed route stopped at 2,063 violations after 8 iterations; run T22's, 2,735 violations after iteration 5 against T21's 2,441, limit 12 iterations, running at this commit); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T21, `745a86e`; T22, `040dc16`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed yet (run T22's detailed route, run to the limit as run T23: 196 violations after iteration 12 of 24, running at this commit); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T23, `8935721`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
 | core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +10.4 ps at the global route's estimate, not routed | T17a, `0cc2681`; T22, `040dc16` |
