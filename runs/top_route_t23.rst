@@ -45,20 +45,41 @@ Iteration  Run T17         Run T21         Run T23
 10         341             --              1,068
 11         25              --              378
 12         19              --              196
+13         19              --              98
+14         5               --              33
+15         5               --              24
+16         2               --              23
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 ended on run T22's counts to the violation (its record,
 section 2), as the unchanged inputs lead one to expect. Iterations 0 to
-12 took 39, 53, 28, 31, 28, 22, 19, 19, 21, 21, 15, 15 and 10 minutes.
+16 took 39, 53, 28, 31, 28, 22, 19, 19, 21, 22, 15, 15, 10, 12, 23, 29
+and 10 minutes.
 Iterations 6 to 9 removed 18%, 4%, 4% and 10% (run T17: 11%, 10%, 5%,
 4%), and iterations 10 to 12 removed 43%, 65% and 48% (run T17: 62%, 93%,
 24%). The route falls at the same iterations as run T17's, from about
 twice the count, so the records' claim that it could not converge within
 the limit is withdrawn.
 
-At this record's first landing (12:20) the route was in iteration 13
-(185 violations at 40% of it), with 11 iterations left before the limit;
-no routed database had been written yet.
+At this record's first landing (12:14) the route was in iteration 13.
+At its second (13:45) it was in iteration 17 with 23 violations left and
+seven iterations before the limit, no routed database written. The
+router's own summary after iteration 13 put the 98 left on M2 (41), M3
+(34) and M4 (13), as metal spacing, end-of-line keep-out and shorts.
+
+The late iterations take longer than run T17's did: iterations 13 to 16
+took 10 to 29 minutes each with 98 to 23 violations left, and the
+router's own figures for iteration 14 read 30 minutes of processor time
+in 23 minutes, about one and a third cores of the 14 it was given. The
+whole route of this global route database thereby takes about seven
+hours or more (run T17: 2 hours 19 minutes), longer than a session
+leaves once a session's work has landed: a route started at a
+session's start cannot reach sign-off in the same session, and a route
+stopped by the session's end leaves nothing. Either the route has to
+become faster (fewer violations to clear at its start, as run T17 had),
+or a database written at a lower limit has to be continued in the next
+session, which section 4 suggests this router can do and which has not
+been tried on the top since run T17.
 
 3. Slews on run T22's global routes (probe)
 ===========================================
