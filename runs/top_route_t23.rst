@@ -49,6 +49,8 @@ Iteration  Run T17         Run T21         Run T23
 14         5               --              33
 15         5               --              24
 16         2               --              23
+17         2               --              23
+18         2               --              22
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 ended on run T22's counts to the violation (its record,
@@ -62,8 +64,13 @@ twice the count, so the records' claim that it could not converge within
 the limit is withdrawn.
 
 At this record's first landing (12:14) the route was in iteration 13.
-At its second (13:45) it was in iteration 17 with 23 violations left and
-seven iterations before the limit, no routed database written. The
+At its second (13:34) it was in iteration 17 with 23 violations left.
+At its third (13:50) iteration 18 had ended at 22, in 15 and 8 minutes
+for iterations 17 and 18, with five iterations left before the limit and
+no routed database written. At that pace the limit falls near the
+session's end, and 22 violations that two iterations hardly moved may
+still stand there: the route may end with violations, or be stopped by
+the session's end before it writes its database. The
 router's own summary after iteration 13 put the 98 left on M2 (41), M3
 (34) and M4 (13), as metal spacing, end-of-line keep-out and shorts.
 
