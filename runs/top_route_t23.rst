@@ -51,6 +51,8 @@ Iteration  Run T17         Run T21         Run T23
 16         2               --              23
 17         2               --              23
 18         2               --              22
+19         2               --              22
+20         2               --              20
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 ended on run T22's counts to the violation (its record,
@@ -70,7 +72,8 @@ for iterations 17 and 18, with five iterations left before the limit and
 no routed database written. At that pace the limit falls near the
 session's end, and 22 violations that two iterations hardly moved may
 still stand there: the route may end with violations, or be stopped by
-the session's end before it writes its database. The
+the session's end before it writes its database. At 14:10 iterations 19
+and 20 had ended at 22 and 20 (8 minutes each), three iterations left. The
 router's own summary after iteration 13 put the 98 left on M2 (41), M3
 (34) and M4 (13), as metal spacing, end-of-line keep-out and shorts.
 
