@@ -143,7 +143,7 @@ T22     finback_rlc  ``040dc16``  schedule   --           --        --          
 T22     finback_rlc  ``040dc16``  shift      --           --        +14.3 (sh)   0       --           -101.1 ps at SS before; estimates
 T22     finback_rlc  ``040dc16``  global rt  +10.4        0         +6.3 (ff)    0       --           skew 70.4 ps, 32,319 cells, 456 fewer at y 100-110
 T22     finback_rlc  ``040dc16``  route      --           --        --           --      2,735        after 5 iterations; stopped in iteration 6 (session)
-T23     finback_rlc  ``8935721``  route      --           --        --           --      22           T22's route to the limit: after 18 of 24, running
+T23     finback_rlc  ``8935721``  route      --           --        --           --      18           T22's route at the limit of 24; 6_route.odb with violations
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

@@ -53,6 +53,7 @@ Iteration  Run T17         Run T21         Run T23
 18         2               --              22
 19         2               --              22
 20         2               --              20
+21 to 24   2 / 0 / -- / --  --             see below
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 ended on run T22's counts to the violation (its record,
@@ -73,7 +74,12 @@ no routed database written. At that pace the limit falls near the
 session's end, and 22 violations that two iterations hardly moved may
 still stand there: the route may end with violations, or be stopped by
 the session's end before it writes its database. At 14:10 iterations 19
-and 20 had ended at 22 and 20 (8 minutes each), three iterations left. The
+and 20 had ended at 22 and 20 (8 minutes each), three iterations left.
+The route ended at the limit with 18 violations (iterations 22 to 24:
+19, 18, 18) and wrote ``6_route.odb`` at 14:27, minutes before the
+session's end; the antenna check found nothing and the supply check left
+no supply pin unconnected. That database has violations and serves for
+reading and for the ECO probe from disk; nothing was run on it. The
 router's own summary after iteration 13 put the 98 left on M2 (41), M3
 (34) and M4 (13), as metal spacing, end-of-line keep-out and shorts.
 

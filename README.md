@@ -53,7 +53,7 @@ On the current RTL (commit `ed2746b` and later):
   9, then 1,068 / 378 / 196 / 98 / 33 / 24 / 23 / 23 / 22 after iterations 10 to 18. The records of
   runs T21 and T22 had read the 4% an iteration of iterations 7 and 8 as
   the route's rate and said it could not converge; that claim is
-  withdrawn. The route was in iteration 19 at this commit, so no top of
+  withdrawn. It ended at the limit with 18 violations (database written, for reading only), so no top of
   the current RTL is routed or signed off yet. Its late iterations run on
   about one core and take 10 to 29 minutes each, so the whole route
   takes about seven hours or more (run T17: 2 hours 19 minutes), more than
@@ -170,8 +170,7 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   reached the global route with every estimate passing. Run T21's route
   was stopped after 8 iterations (2,063 violations) and run T22's ended
   with the session in iteration 6; the same route run to the limit (run
-  T23) stood at 22 violations after iteration 18 and was still running
-  at this commit. Whether its extracted slews and slack pass is open;
+  T23) ended at the limit with 18 violations. Whether its extracted slews and slack pass is open;
 - shift hold at the top: routed, the scan paths from the `scan_in` ports
   and into the read registers' scan inputs missed by up to 64.5 ps at SS
   (run T17a, func hold passes); the shift-mode hold stage repairs them on
@@ -199,7 +198,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed yet (run T22's detailed route, run to the limit as run T23: 22 violations after iteration 18 of 24, running at this commit); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T23, `8935721`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed yet (run T22's detailed route, run to the limit as run T23: ended at the limit with 18 violations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T23, `8935721`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
 | core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +10.4 ps at the global route's estimate, not routed | T17a, `0cc2681`; T22, `040dc16` |
