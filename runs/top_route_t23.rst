@@ -53,7 +53,7 @@ Iteration  Run T17         Run T21         Run T23
 18         2               --              22
 19         2               --              22
 20         2               --              20
-21 to 24   2 / 0 / -- / --  --             see below
+21 to 24   0 (ended)       --              19 / 18 / 18
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 ended on run T22's counts to the violation (its record,
