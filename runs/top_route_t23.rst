@@ -53,7 +53,7 @@ Iteration  Run T17         Run T21         Run T23
 18         2               --              22
 19         2               --              22
 20         2               --              20
-21 to 24   0 (ended)       --              19 / 18 / 18
+21 to 24   0 (ended)       --              19 / 19 / 18 / 18
 =========  ==============  ==============  ==============
 
 Iterations 0 to 5 ended on run T22's counts to the violation (its record,
@@ -75,8 +75,8 @@ session's end, and 22 violations that two iterations hardly moved may
 still stand there: the route may end with violations, or be stopped by
 the session's end before it writes its database. At 14:10 iterations 19
 and 20 had ended at 22 and 20 (8 minutes each), three iterations left.
-The route ended at the limit with 18 violations (iterations 22 to 24:
-19, 18, 18) and wrote ``6_route.odb`` at 14:27, minutes before the
+The route ended at the limit with 18 violations (iterations 21 to 24:
+19, 19, 18, 18) and wrote ``6_route.odb`` at 14:27, minutes before the
 session's end; the antenna check found nothing and the supply check left
 no supply pin unconnected. That database has violations and serves for
 reading and for the ECO probe from disk; nothing was run on it. The
