@@ -144,6 +144,9 @@ T22     finback_rlc  ``040dc16``  shift      --           --        +14.3 (sh)  
 T22     finback_rlc  ``040dc16``  global rt  +10.4        0         +6.3 (ff)    0       --           skew 70.4 ps, 32,319 cells, 456 fewer at y 100-110
 T22     finback_rlc  ``040dc16``  route      --           --        --           --      2,735        after 5 iterations; stopped in iteration 6 (session)
 T23     finback_rlc  ``8935721``  route      --           --        --           --      18           T22's route at the limit of 24; 6_route.odb with violations
+W12     rlc_channel  ``e42ca42``  sign-off   +25.7        0         +4.2         --      0 (deck)     rebuilt on a replaced machine; W11b's figures, PASS, 28 passed
+T24     finback_rlc  ``e42ca42``  global rt  +10.4        0         +6.3 (ff)    0       --           rebuilt; T22's figures at every stage, 32,319 cells
+T24     finback_rlc  ``e42ca42``  route      --           --        --           --      2,253        T23's counts; after 6 iterations, running
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and
@@ -189,5 +192,7 @@ W11b, M4, C26, C27, T21, C28), and run T21 from its schedule on, with
 run M5 and the receive path's proof, in ``top_route_t21.rst`` (T21, M5),
 and run T22 with this round's mutant proofs in ``top_route_t22.rst`` (T22),
 and run T22's detailed route to the flow's limit, with a slew probe, an
-ECO probe and the whole mutant proofs, in ``top_route_t23.rst`` (T23).
+ECO probe and the whole mutant proofs, in ``top_route_t23.rst`` (T23),
+and both levels rebuilt on a replaced machine in ``top_route_t24.rst``
+(W12, T24).
 The ``(sh)`` mark is shift mode.

@@ -1,0 +1,116 @@
+=====================================================================
+Runs W12 and T24: both levels rebuilt on a replaced machine
+=====================================================================
+
+The machine was replaced between sessions and its build folder was empty,
+so both levels were built again from the committed files on commit
+``e42ca42`` (no flow file changed since run T23's commit ``8935721``): the
+partition by ``make views-channel`` (run W12, 22:15 to 23:22, the
+makefile's thread counts) and the top by ``make route-top`` (run T24, from
+23:23; 8 threads a stage, 14 for the detailed route). The machine ran
+little else beside them (section 4).
+
+1. Partition, run W12
+=====================
+
+The partition's stages repeated run W11b's figures (``read_framing_w11_t20.rst``):
+the ECO's hold repair buffered 2 endpoints and then 1 in its extra
+rounds, its detailed route counted 10,361, 1,355, 974, 17, 1, 1 and then
+no violation, and the final stage read hold +6.6 ps at FF, 26,775 cells,
+3,586.0 um2 and 4.20% hold buffers. The whole chain took 67 minutes; the
+first detailed route, which took 61 minutes in run W11 on the machine of
+that session, took about 12 here.
+
+``signoff run signoff/rlc_channel.toml -j 6`` (without ``--record``,
+since the layout is run W11b's and that run is recorded) gave SIGNOFF
+PASS with 28 checks passed in about 20 minutes: setup +25.7 ps, hold
++4.2 ps, 3.09 mW, 3,586 um2, the figures of run W11b.
+
+2. Top, run T24, to the global route
+====================================
+
+The top's stages repeated run T22's figures (``top_route_t22.rst``) to
+the decimal: placement setup -66.1 ps (TNS -3.58 ns) with 27,672 cells;
+tree stage setup -125.7 ps (TNS -13.95 ns); shift hold -101.1 ps at SS
+before its repair and +23.9 / +18.8 / +14.3 ps at SS / TT / FF after it;
+global route setup +10.4 ps at SS, hold +14.7 / +8.6 / +6.3 ps at SS / TT
+/ FF, no overflow, 32,319 cells, 70.4 ps of skew over the clock groups
+and 216.6 to 224.3 ps from the port to the partition pins. Floorplan to
+global route took 110 minutes (23:23 to 01:12).
+
+The global route's guides (a probe script outside the repository that sums
+the length of every signal net's guide boxes by layer and region, on
+``6_1_global_route.odb``) show where the partitions' buses go:
+
+==================================  =======  =======  =======  =======
+Guide length (um)                   M3       M5       M6       M7
+==================================  =======  =======  =======  =======
+In the partition gaps               48,756   36,536   6,401    26,851
+Over the partitions                 446      397      631      111
+In the gaps of the SRAM row         292,953  199,166  12,944   70,538
+Over the SRAMs                      1,358    143,243  75,778   136,456
+==================================  =======  =======  =======  =======
+
+Over the partitions the global route uses almost nothing: 111 um of M7
+and 631 um of M6, against 26,851 um of M7 in the 12 um gaps beside them.
+The partitions leave M7 free and a third of their M6 tracks in eight
+bands for the top (the specification's floorplan), but with the vertical
+layers of the gaps at their full capacity (no adjustment on M3, M5 and
+M7, ``setup.tcl``) the global route has no cause to leave the gaps, and
+the buses rise through them at close to every track, which is where runs
+T21 to T23 left their violations (the gaps' mouths).
+
+3. Detailed route
+=================
+
+The detailed route started at 01:12 with 14 threads and the limit of 24
+iterations. Iterations 0 to 6 ended at 31,296, 10,546, 10,192, 4,148,
+3,200, 2,735 and 2,253 violations, run T23's counts, the first two in
+about 11 and 25 minutes (run T23: 39 and 53) and iterations 3 to 6 in
+15 to 20 minutes each.
+
+From iteration 4 on, the router used about one core of its 14 for most of
+each iteration: at 02:34, in iteration 5 at 90%, one of its threads ran
+and the other 13 waited (``top -H``), and its load average over the
+last 15 minutes was about 5. Each iteration waits for its slowest
+routing windows, so the iteration's time is set by the few windows in the
+densest places, not by the number of violations.
+
+Where the violations lie after iteration 5 (the router's
+``6_route_drc.rpt-5.rpt``, every marker by the centre of its box, a
+probe script outside the repository; the partitions span y 5.4 to
+100.5 um, the SRAMs y 104.8 to 188.8 um):
+
+==============================  ==========  ==========
+Region                          Run T22     Run T24
+==============================  ==========  ==========
+Partition row, in a gap         680         680
+Partition row, over a block     10          10
+Between the rows                377         377
+SRAM row, in a gap              105         105
+SRAM row, over an SRAM          10          10
+North band, y 188.8 and above   1,553       1,553
+All                             2,735       2,735
+==============================  ==========  ==========
+
+(Run T22's record split the band between the rows by gap; the sums are
+the same.) Of the north band's 1,553 markers, 1,002 lie between x 225
+and 300 um 672 between y 188 and 192 um (the SRAMs' upper edge, where the
+link boxes begin) and 572 between y 204 and 210 um (about the link
+boxes' upper edge, 205 um). The nets that the markers
+name most are the LLR chain (``llr_bus``, 648), the partitions' LLR
+buses (``channel_tdata``, 604), repair and buffer nets (542), the LLR
+links' and arbiter's internal nets (271 and 259) and the LLR port
+(``llr_tdata``, 150): the place where the two halves of the chain meet
+the arbiter and the port, above columns 2 and 3, holds more than a third
+of all violations, and the gap mouths most of the rest.
+
+4. Beside the runs
+==================
+
+A global route trial, one thread, on run T24's tree database (a copy of
+``setup.tcl`` outside the repository, run through the flow's
+``route_globally`` without the schedule and repair): blockages on M3, M5
+and M7 over the east fifth of each partition gap, present during the
+global route alone, so that the buses find the partitions' M6 bands and
+M7 before the gaps fill.

@@ -37,6 +37,12 @@ On the current RTL (commit `ed2746b` and later):
   slack (shift hold -11.0 ps at FF into a synchronizer's first stage,
   left by the ECO's hold repair), and the ECO now buffers every endpoint
   that repair leaves under its margin.
+- Rebuilt on a replaced machine (runs W12 and T24, commit `e42ca42`,
+  `runs/top_route_t24.rst`): the partition repeated run W11b's figures and
+  passed sign-off again (SIGNOFF PASS, 28 checks, not recorded since the
+  layout is run W11b's), and the top repeated run T22's figures at every
+  stage to the global route; its detailed route repeats run T23's counts
+  (2,253 after iteration 6 at this landing, still running).
 - Top: run T22 (commit `040dc16`, run W11b's views, from run T21's
   placement) leaves the command bus input nets out of the tree stage's
   40%-margin slew repair, which in run T21 had put 451 buffers just above
