@@ -64,17 +64,36 @@ T21 to T23 left their violations (the gaps' mouths).
 =================
 
 The detailed route started at 01:12 with 14 threads and the limit of 24
-iterations. Iterations 0 to 6 ended at 31,296, 10,546, 10,192, 4,148,
-3,200, 2,735 and 2,253 violations, run T23's counts, the first two in
-about 11 and 25 minutes (run T23: 39 and 53) and iterations 3 to 6 in
-15 to 20 minutes each.
+iterations, and repeated run T23's counts. The router's own figures for
+each iteration (``DRT-0267``, elapsed and processor time):
 
-From iteration 4 on, the router used about one core of its 14 for most of
-each iteration: at 02:34, in iteration 5 at 90%, one of its threads ran
-and the other 13 waited (``top -H``), and its load average over the
-last 15 minutes was about 5. Each iteration waits for its slowest
-routing windows, so the iteration's time is set by the few windows in the
-densest places, not by the number of violations.
+=========  ==========  ===========  ==========  ===========
+Iteration  Violations  Elapsed      Cores in    Run T23
+                       (minutes)    use         (minutes)
+=========  ==========  ===========  ==========  ===========
+0          31,296      15           11.9        39
+1          10,546      20           11.8        53
+2          10,192      12           10.5        28
+3          4,148       17           5.6         31
+4          3,200       13           3.1         28
+5          2,735       8            3.1         22
+6          2,253       8            3.0         19
+7          2,164       9            2.7         19
+8          2,068       11           2.7         21
+9          1,863       11           3.1         22
+10         1,068       6            4.0         15
+11         378         7            2.1         15
+12         196         5            2.1         10
+13         98          7            1.5         12
+=========  ==========  ===========  ==========  ===========
+
+This machine routes each iteration in about 40% of run T23's time. From
+iteration 3 on, the router keeps only two to five of its 14 threads busy
+(cores in use: processor time over elapsed time): at 02:34, in iteration
+5 at 90%, one thread ran and the other 13 waited (``top -H``). Each
+iteration waits for its slowest routing windows, so from iteration 3 its
+time is set by the few windows in the densest places rather than by the
+number of violations.
 
 Where the violations lie after iteration 5 (the router's
 ``6_route_drc.rpt-5.rpt``, every marker by the centre of its box, a
@@ -113,4 +132,13 @@ A global route trial, one thread, on run T24's tree database (a copy of
 ``route_globally`` without the schedule and repair): blockages on M3, M5
 and M7 over the east fifth of each partition gap, present during the
 global route alone, so that the buses find the partitions' M6 bands and
-M7 before the gaps fill.
+M7 before the gaps fill. The blockages took 79,826, 59,619 and 48,428
+of the router's M3, M5 and M7 resources (3.1%, 2.5% and 1.9% of each
+layer's). The route began at 01:23; at 03:40 it was in its 31st extra
+iteration to remove overflow, where the schedule stage's route of the
+same database (no blockage) had ended at no overflow after 12 extra
+iterations, in about 20 minutes. A fifth of each gap held back is more
+than this router settles within the time that the stages can give it.
+
+``make mutant-proofs`` on commit ``c7107db`` ran from 02:49, one proof at
+a time at low priority.

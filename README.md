@@ -42,7 +42,8 @@ On the current RTL (commit `ed2746b` and later):
   passed sign-off again (SIGNOFF PASS, 28 checks, not recorded since the
   layout is run W11b's), and the top repeated run T22's figures at every
   stage to the global route; its detailed route repeats run T23's counts
-  (2,253 after iteration 6 at this landing, still running).
+  (98 after iteration 13 at this landing, still running; each iteration
+  takes about 40% of run T23's time on this machine).
 - Top: run T22 (commit `040dc16`, run W11b's views, from run T21's
   placement) leaves the command bus input nets out of the tree stage's
   40%-margin slew repair, which in run T21 had put 451 buffers just above
