@@ -38,7 +38,7 @@ TOP_ORFS_ARGS := -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top global-route-top route-top eco-top final-top check-floorplan-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top global-route-top route-top route-fix-top eco-top final-top check-floorplan-top
 
 # ============================================================================
 # Synthesis
@@ -145,6 +145,21 @@ $(TOP)/6_route.odb: $(TOP)/stamps/route.sha
 	$(TOP_ROUTE) $(TOP_FLOW)/route.tcl > $(TOP)/logs/6_route.log 2>&1
 
 route-top: $(TOP)/6_route.odb
+
+# The nets that the detailed route left in violation lose their wires and
+# are routed again, on the routed database read from disk; the stage fails
+# when violations remain. A route that ended clean passes through
+# unchanged.
+$(eval $(call content_stamp,$(TOP)/stamps/route_fix.sha,$(TOP)/6_route.odb $(TOP)/reports/6_route_drc.rpt $(TOP_VIEWS) \
+  $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route_fix.tcl flow/rlc_channel/supply_check.tcl))
+
+$(TOP)/reports/6_route_drc.rpt: $(TOP)/6_route.odb
+$(TOP)/stamps/route_fix.sha: $(TOP)/6_route.odb
+$(TOP)/6_2_route_fix.odb: $(TOP)/stamps/route_fix.sha
+	FIX_SOURCE=$(TOP)/6_route.odb FIX_REPORT=$(TOP)/reports/6_route_drc.rpt FIX_TARGET=$@ FIX_LOG=$(TOP)/logs/6_2_route_fix.log \
+	  $(TOP_ROUTE) $(TOP_FLOW)/route_fix.tcl > $(TOP)/logs/6_2_route_fix.log 2>&1
+
+route-fix-top: $(TOP)/6_2_route_fix.odb
 
 # ============================================================================
 # ECO on the routed database

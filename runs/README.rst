@@ -146,7 +146,7 @@ T22     finback_rlc  ``040dc16``  route      --           --        --          
 T23     finback_rlc  ``8935721``  route      --           --        --           --      18           T22's route at the limit of 24; 6_route.odb with violations
 W12     rlc_channel  ``e42ca42``  sign-off   +25.7        0         +4.2         --      0 (deck)     rebuilt on a replaced machine; W11b's figures, PASS, 28 passed
 T24     finback_rlc  ``e42ca42``  global rt  +10.4        0         +6.3 (ff)    0       --           rebuilt; T22's figures at every stage, 32,319 cells
-T24     finback_rlc  ``e42ca42``  route      --           --        --           --      98           T23's counts; after 13 iterations, running
+T24     finback_rlc  ``e42ca42``  route      -30.0        -4.44     -0.7 (ff)    --      18           T23's counts and end, 3 h 14 min; extracted as routed: 95 slew misses
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

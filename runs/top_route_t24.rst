@@ -124,7 +124,70 @@ links' and arbiter's internal nets (271 and 259) and the LLR port
 the arbiter and the port, above columns 2 and 3, holds more than a third
 of all violations, and the gap mouths most of the rest.
 
-4. Beside the runs
+The route ended at the limit at 04:26 with 18 violations (iterations
+14 to 23: 33, 24, 23, 23, 22, 22, 20, 19, 19, 18; the last, 18), after 3
+hours 14 minutes (run T23: 7 hours 44 minutes), and wrote
+``6_route.odb``; the antenna check found nothing and the supply check
+left no supply pin unconnected. Its final report places 15 of the 18
+in the north band, 14 of them on M3, and 16 are metal spacing: nine
+between a signal wire on M3 and a supply shape at x 230.5 to 230.8,
+279.1 to 279.4 and 306.4 um, four between the LLR chain (``llr_bus``)
+and the merged-buffer SRAMs' upper edge (y 188.8 um, columns 2 and 4),
+one between a partition 1 LLR bus bit and the partition's edge, and two
+shorts.
+
+5. Extraction of the route with 18 violations (analysis)
+========================================================
+
+``make final-top`` on that database (the default source; the stage
+extracts whatever it is given, so these are figures of a layout that is
+not clean, read for what the route gives):
+
+=============================  ==================  ==================
+Figure                         Run T24             Run T17a
+=============================  ==================  ==================
+Setup, SS (func)               -30.0 ps            -30.7 ps
+Setup TNS, SS                  -4.44 ns            -0.71 ns
+Hold, SS / TT / FF (func)      +14.0 / +6.8 /      passed at every
+                               -0.7 ps             corner
+Hold, SS / TT / FF (shift)     +14.0 / +6.8 /      -64.5 / -40.6 /
+                               +3.9 ps             -36.8 ps
+Pins over 320 ps slew, SS      95                  1,340
+core_clk skew over the groups  88.9 ps             116.3 ps (flat)
+Port to partition pins         232.1 to 247.2 ps   250.7 ps (flat)
+=============================  ==================  ==================
+
+The worst setup path runs from the ``llr_tready`` port through the LLR
+arbiter's enable tree (three buffers at up to 120 ps of slew) into
+``u_llr_arbiter/head_data[489]`` (-30.0 ps); the partitions' command
+inputs follow (``u_channel7/cmd_data[7]``, -29.3 ps, at 459 ps of slew).
+Of the 95 slew misses, 52 are partition input pins (``cmd_data`` of
+partitions 0, 4 and 7 and one ``cmd_valid``, up to 474 ps), 36 are LLR
+link cells and 7 request slice cells. The shift-mode hold stage holds:
+shift hold passes at every corner. Func hold misses by 0.7 ps at FF.
+Setup, func hold and slew need a repair after routing, which needs the
+router to continue a routed database (section 6).
+
+6. The route-fix stage (new)
+============================
+
+``flow/finback_rlc/route_fix.tcl`` (``make route-fix-top``) reads the
+routed database from disk, releases the wire of every signal net that
+the route's final report names (16 nets; the two supply nets are kept)
+and routes again along their kept guides, with the flow's limit of 24
+iterations; it fails when violations remain and then writes its database
+under another name.
+
+Its first run stopped seven minutes into the router's first iteration
+with ``DRT-1231`` (``u_mb_rdreg0/q[58]``'s scan-enable pin has no access
+point), on a net it had not released, at 60% of the iteration and 214
+violations. The count grew from 0 at 10% to 214 at 50%: the router does
+not take the routed database as finished, but it did not grow towards
+run T17's million either. The stage now releases the net of such a pin
+as well and starts the route again, up to eight times (the pin is read
+from the router's message in the stage's log).
+
+7. Beside the runs
 ==================
 
 A global route trial, one thread, on run T24's tree database (a copy of
@@ -134,11 +197,12 @@ and M7 over the east fifth of each partition gap, present during the
 global route alone, so that the buses find the partitions' M6 bands and
 M7 before the gaps fill. The blockages took 79,826, 59,619 and 48,428
 of the router's M3, M5 and M7 resources (3.1%, 2.5% and 1.9% of each
-layer's). The route began at 01:23; at 03:40 it was in its 31st extra
-iteration to remove overflow, where the schedule stage's route of the
-same database (no blockage) had ended at no overflow after 12 extra
+layer's). The route began at 01:23 and was stopped at 04:44 in its 38th extra
+iteration to remove overflow (of 50), where the schedule stage's route of
+the same database (no blockage) had ended at no overflow after 12 extra
 iterations, in about 20 minutes. A fifth of each gap held back is more
-than this router settles within the time that the stages can give it.
+than this router settles within the time that the stages can give it;
+no figure of its guides was read.
 
 ``make mutant-proofs`` on commit ``c7107db`` ran from 02:49, one proof at
 a time at low priority.

@@ -41,9 +41,16 @@ On the current RTL (commit `ed2746b` and later):
   `runs/top_route_t24.rst`): the partition repeated run W11b's figures and
   passed sign-off again (SIGNOFF PASS, 28 checks, not recorded since the
   layout is run W11b's), and the top repeated run T22's figures at every
-  stage to the global route; its detailed route repeats run T23's counts
-  (98 after iteration 13 at this landing, still running; each iteration
-  takes about 40% of run T23's time on this machine).
+  stage to the global route; its detailed route repeated run T23's
+  counts and ended at the limit with the same 18 violations, in 3 hours
+  14 minutes. Extracted as it stands (analysis of a layout that is not
+  clean): func setup -30.0 ps at SS, func hold -0.7 ps at FF, shift hold
+  passes at every corner (+3.9 ps at FF), 95 pins over the 320 ps slew
+  limit at SS (run T17a: 1,340). A new stage, `make route-fix-top`,
+  routes again the nets that the route left in violation, on the routed
+  database read from disk; its first run stopped on a pin without access
+  point (DRT-1231), which the stage now releases too before it routes
+  again.
 - Top: run T22 (commit `040dc16`, run W11b's views, from run T21's
   placement) leaves the command bus input nets out of the tree stage's
   40%-margin slew repair, which in run T21 had put 451 buffers just above
