@@ -168,6 +168,10 @@ shift hold passes at every corner. Func hold misses by 0.7 ps at FF.
 Setup, func hold and slew need a repair after routing, which needs the
 router to continue a routed database (section 6).
 
+``make doc/images/finback_rlc_route.png`` drew the README's routed top
+from this run's merged GDS (``6_final.gds`` of the same stage), in place
+of run T17a's.
+
 6. The route-fix stage (new)
 ============================
 
@@ -187,6 +191,23 @@ run T17's million either. The stage now releases the net of such a pin
 as well and starts the route again, up to eight times (the pin is read
 from the router's message in the stage's log).
 
+Run again so (04:44, commit ``d5d84a4``'s stage), the first attempt
+stopped on the same pin at the same point and released its net
+(``net2883``). The second attempt's first iteration began at the first
+attempt's 214 violations, not at the database's 18, which reads as the
+router keeping in memory what the stopped attempt left. It reached 600 at 90% and
+stopped on another scan-enable pin (``u_req_slice4/out_data[29]``, net
+``net2926``); the third began at 600 and stood at 792 at 40% at 05:15.
+Neither pin is near a released net. The count's growth away from the
+released nets reads as the router rerouting, in its first iteration,
+the nets of every routing window that it opens, not only the released
+ones (not checked in its code), with new violations where it reroutes
+around the crowded places. On this database, read from disk, the
+router is no quick way to mend 18 violations; the stage stays in the
+makefile and out of the chain until a run of it ends clean. Its own
+check that fails on violations left has not yet been seen to fail, since
+no attempt ended.
+
 7. Beside the runs
 ==================
 
@@ -204,5 +225,10 @@ iterations, in about 20 minutes. A fifth of each gap held back is more
 than this router settles within the time that the stages can give it;
 no figure of its guides was read.
 
-``make mutant-proofs`` on commit ``c7107db`` ran from 02:49, one proof at
-a time at low priority.
+``make mutant-proofs`` on commit ``c7107db`` ran from 02:49 to 04:19, one
+proof at a time at low priority, and passed: the seven proofs ended
+equivalent to the design (``fifo_write_clear`` in 2,350 s,
+``issue_channel_reset`` in 2,082 s, ``release_address_bit`` in 954 s) and
+the five controls in a counterexample, as expected. ``issue_channel_reset``
+had passed in 1,393 s and timed out at 7,200 s in the two runs before, on
+the same inputs.

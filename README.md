@@ -11,9 +11,9 @@ channel partition `rlc_channel`.
 
 ![Placed top level of the current RTL (run T20, on run W11's partition views): partitions (lower row) and SRAMs in dark grey, read registers in red and olive, LLR links in pink and request slices in dark red in the link boxes above the channels, LLR arbiter in brown, request arbiter in navy, command decoder in orange](doc/images/finback_rlc_place.png)
 
-The routed top of the previous RTL (run T17a, routing layers from its GDS, layout of commit `0cc2681`, merged with commit `1b7ad07`'s recipe):
+The routed top of the current RTL (run T24, routing layers from its merged GDS, layout of commit `e42ca42`; its route ended at the limit with 18 violations, so this is not a clean layout):
 
-![Routed top level (run T17a) from its GDS, routing layers only](doc/images/finback_rlc_route.png)
+![Routed top level (run T24) from its GDS, routing layers only](doc/images/finback_rlc_route.png)
 
 The partition of the current RTL as placed (run W11b, cells coloured by
 module) and as routed after its ECO (run W11b, routing layers M1 to M6
@@ -48,9 +48,11 @@ On the current RTL (commit `ed2746b` and later):
   passes at every corner (+3.9 ps at FF), 95 pins over the 320 ps slew
   limit at SS (run T17a: 1,340). A new stage, `make route-fix-top`,
   routes again the nets that the route left in violation, on the routed
-  database read from disk; its first run stopped on a pin without access
-  point (DRT-1231), which the stage now releases too before it routes
-  again.
+  database read from disk. Its runs stopped on pins without access
+  point (DRT-1231) on nets it had not released, while the router's count
+  grew from the database's 18 to 214, 600 and 792 over three attempts:
+  read from disk, the router reroutes far more than the released nets.
+  The stage stays out of the chain (final-top extracts `6_route.odb`).
 - Top: run T22 (commit `040dc16`, run W11b's views, from run T21's
   placement) leaves the command bus input nets out of the tree stage's
   40%-margin slew repair, which in run T21 had put 451 buffers just above
@@ -98,7 +100,11 @@ On the current RTL (commit `ed2746b` and later):
   expected (`fifo_write_clear` passed in about 65 minutes), and the buffer
   controller's `issue_channel_reset` timed out undecided at its two-hour
   limit, where it had passed in 1,393 s in the round before
-  (`runs/top_route_t23.rst`, section 5). That proof is a listed miss.
+  (`runs/top_route_t23.rst`, section 5). On the replaced machine `make
+  mutant-proofs` (commit `c7107db`) passed, 12 of 12 as expected, with
+  `issue_channel_reset` in 2,082 s (`runs/top_route_t24.rst`, section 7).
+  That proof's time has varied from 1,393 s to over its two-hour limit on
+  the same inputs, so its time-out stays a listed miss.
 
 The top on the previous RTL, kept for what it showed.
 
@@ -170,7 +176,7 @@ Closed:
   sign-off SIGNOFF PASS in both modes at SS, TT and FF (run W11b, commit
   `ed2746b`, 27 checks, figures recorded): setup +25.7 ps, hold +4.2 ps
   (its thinnest margin), 3,586 um2 of cells, 3.09 mW;
-- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26); later commits change records, comments, the proof harnesses and the top's tree stage script, none of which CI runs (CI places both levels and stops before the tree);
+- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26); later commits change records, comments, the proof harnesses, the top's tree stage script and the top's route-fix stage, none of which CI runs (CI places both levels and stops before the tree);
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
@@ -184,7 +190,11 @@ Open (each with its figure in `signoff/pending` and in `runs/`):
   reached the global route with every estimate passing. Run T21's route
   was stopped after 8 iterations (2,063 violations) and run T22's ended
   with the session in iteration 6; the same route run to the limit (run
-  T23) ended at the limit with 18 violations. Whether its extracted slews and slack pass is open;
+  T23, and again as run T24 on a replaced machine) ended at the limit with
+  18 violations. Extracted as routed (run T24): setup -30.0 ps at SS, func
+  hold -0.7 ps at FF, shift hold passing, 95 slew misses; these need a
+  repair after routing, which needs the router to continue the routed
+  database (the route-fix stage is the first step of it);
 - shift hold at the top: routed, the scan paths from the `scan_in` ports
   and into the read registers' scan inputs missed by up to 64.5 ps at SS
   (run T17a, func hold passes); the shift-mode hold stage repairs them on
@@ -212,7 +222,7 @@ uncertainty; the SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the current RTL (read framing mend) | W11b, `ed2746b` |
-| Top sign-off | SIGNOFF PASS | current RTL: not routed yet (run T22's detailed route, run to the limit as run T23: ended at the limit with 18 violations); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T23, `8935721`; T17a/T17b, `0cc2681` layout |
+| Top sign-off | SIGNOFF PASS | current RTL: not routed clean yet (run T22's detailed route, run to the limit as runs T23 and T24: 18 violations; extracted as routed, setup -30.0 ps, hold -0.7 ps, 95 slew misses); previous RTL: SIGNOFF FAIL, 20 passed; open: slack, electrical, drc; failed: levels, lvs (wells, `tool:`) | T23, `8935721`; T24, `e42ca42`; T17a/T17b, `0cc2681` layout |
 | core_clk setup, partition (sign-off) | WNS >= 0 | +25.7 ps SS | W11b, `ed2746b` |
 | Hold, partition (sign-off) | >= 0 | +4.2 ps, worst of both modes | W11b, `ed2746b` |
 | core_clk setup, top | WNS >= 0 | previous RTL: -30.7 ps SS func, routed, no ECO (+6.7 ps at the global route's estimate); current RTL: +10.4 ps at the global route's estimate, not routed | T17a, `0cc2681`; T22, `040dc16` |
