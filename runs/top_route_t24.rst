@@ -198,11 +198,15 @@ attempt's 214 violations, not at the database's 18, which reads as the
 router keeping in memory what the stopped attempt left. It reached 600 at 90% and
 stopped on another scan-enable pin (``u_req_slice4/out_data[29]``, net
 ``net2926``); the third began at 600 and stood at 792 at 40% at 05:15.
-Neither pin is near a released net. The count's growth away from the
-released nets reads as the router rerouting, in its first iteration,
-the nets of every routing window that it opens, not only the released
-ones (not checked in its code), with new violations where it reroutes
-around the crowded places. On this database, read from disk, the
+Neither pin is near a released net. The router's source (``FlexDR::main`` in
+OpenROAD's detailed router, read after the run) says that when any net
+already has wires, its iterations 0 to 2 route only the nets without
+wires and keep every other net's wires as they are; the full repair
+begins at iteration 3. So the first iteration routed the 16 released
+nets (and then the two more) among fixed wires in the crowded places,
+and the count grew with the violations that those new routes made
+against wires that it may not move; the scan-enable pins reached no
+access point in those windows. On this database, read from disk, the
 router is no quick way to mend 18 violations; the stage stays in the
 makefile and out of the chain until a run of it ends clean. Its own
 check that fails on violations left has not yet been seen to fail, since
