@@ -197,7 +197,9 @@ stopped on the same pin at the same point and released its net
 attempt's 214 violations, not at the database's 18, which reads as the
 router keeping in memory what the stopped attempt left. It reached 600 at 90% and
 stopped on another scan-enable pin (``u_req_slice4/out_data[29]``, net
-``net2926``); the third began at 600 and stood at 792 at 40% at 05:15.
+``net2926``); the third began at 600, ended its first iteration at 1,062
+violations and stood at 942 at 60% of its second at 05:36, when this
+record last landed; the session's end stops it.
 Neither pin is near a released net. The router's source (``FlexDR::main`` in
 OpenROAD's detailed router, read after the run) says that when any net
 already has wires, its iterations 0 to 2 route only the nets without
