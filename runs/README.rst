@@ -147,6 +147,7 @@ T23     finback_rlc  ``8935721``  route      --           --        --          
 W12     rlc_channel  ``e42ca42``  sign-off   +25.7        0         +4.2         --      0 (deck)     rebuilt on a replaced machine; W11b's figures, PASS, 28 passed
 T24     finback_rlc  ``e42ca42``  global rt  +10.4        0         +6.3 (ff)    0       --           rebuilt; T22's figures at every stage, 32,319 cells
 T24     finback_rlc  ``e42ca42``  route      -30.0        -4.44     -0.7 (ff)    --      18           T23's counts and end, 3 h 14 min; extracted as routed: 95 slew misses
+C29     both         ``55bae5f``  placement  --           --        --           --      --           12 of 12 passed, 32 minutes, with the route-fix stage in the makefile
 ======  ===========  ===========  =========  ===========  ========  ===========  ======  ===========  ======================================
 
 The bench and mutant runs are recorded in ``bench_first_runs.rst`` (B1) and

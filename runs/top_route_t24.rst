@@ -238,3 +238,7 @@ equivalent to the design (``fifo_write_clear`` in 2,350 s,
 the five controls in a counterexample, as expected. ``issue_channel_reset``
 had passed in 1,393 s and timed out at 7,200 s in the two runs before, on
 the same inputs.
+
+CI (run C29): ``.ci/run`` in a fresh clone of commit ``55bae5f`` with an
+empty home folder passed, 12 of 12, from 05:21 to 05:53, beside the
+route-fix stage's third attempt.

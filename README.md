@@ -176,7 +176,7 @@ Closed:
   sign-off SIGNOFF PASS in both modes at SS, TT and FF (run W11b, commit
   `ed2746b`, 27 checks, figures recorded): setup +25.7 ps, hold +4.2 ps
   (its thinnest margin), 3,586 um2 of cells, 3.09 mW;
-- CI: 12 of 12 on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26); later commits change records, comments, the proof harnesses, the top's tree stage script and the top's route-fix stage, none of which CI runs (CI places both levels and stops before the tree);
+- CI: 12 of 12 on `55bae5f` (run C29, with the top's route-fix stage in the makefile), on `187dc4a` (run C28), on `4f57991` (run C27, the fence fix) and on `1a7cf73` (run C26); CI places both levels and stops before the tree, so it runs neither the tree stage nor the route-fix stage;
 - the own scripts: scan shift simulation, four-state simulation, floorplan
   and scan checks, flat timing with the flat hold report, flat clock skew
   and insertion, layout figures, partition wells, instance count and the
